@@ -42,6 +42,22 @@ proc clock_gates {} {
 set gates_before [clock_gates]
 
 # ==================================================================
+# Clock gates
+# ==================================================================
+
+# The RTL wrapper holds the smallest RVT gate. Each gate drives the head
+# of a subtree, so the stronger SLVT gate goes in before the tree.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    error "cts: no cell $::env(CLOCK_GATE_CELL)"
+}
+foreach name $gates_before {
+    [$block findInst $name] swapMaster $gate_master
+}
+detailed_placement
+puts "cts: [llength $gates_before] clock gates now $::env(CLOCK_GATE_CELL)"
+
+# ==================================================================
 # SRAM clock pins off the tree
 # ==================================================================
 
