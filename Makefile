@@ -90,5 +90,18 @@ early: $(PLACE_ODB)
 
 ci: check-bench early check-floorplan
 
-signoff: $(FINAL_ODB)
-	signoff run signoff/otc.toml
+# The whole sign-off run and the own checks all run, and the target
+# fails if any of them failed. SIGNOFF OPEN passes, since each of its
+# misses stands in signoff/pending.
+OWN_CHECKS := check-floorplan check-reset4 check-scan check-vt check-clocks check-idle
+
+signoff: $(FINAL_GDS) $(PLACE_ODB)
+	mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/otc.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	tail -n 1 $(LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(LOGS)/$$check.log \
+	    || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -96,3 +96,16 @@ set_input_delay  {*}$axi_outside -max 900 $axi_south_inputs
 set_input_delay  {*}$axi_outside -min 0   $axi_south_inputs
 set_output_delay {*}$axi_outside -max 900 $axi_south_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_south_outputs
+
+# ==================================================================
+# Scan ports
+# ==================================================================
+
+# With scan_en held low every scan flop takes D, so scan_in reaches no
+# register, and scan_out is not sampled outside shift (interface
+# specification, section 1). Shift times both in otc_shift.sdc. The
+# functional bench drives random values on scan_in in every run, so a
+# gate netlist that took them would fail it.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]
+

@@ -35,6 +35,9 @@ Name              Direction  Width  Clock       Description
 
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) runs on ``axi_clk`` and chains 0
 to 14 run on ``core_clk``. ``scan_out`` is 0 until scan insertion in the flow.
+While ``scan_en`` is 0, ``scan_in`` is ignored and ``scan_out`` carries the last
+register of its chain, which must not be sampled. The scan ports are timed for
+scan shift only.
 
 2. Retire port
 ==============
@@ -287,6 +290,11 @@ signals its event follows the action and is not specified more closely.
 Each reset pin is registered at the pin and fanned out through a second
 register stage, both in the pin's own domain. In the tables below, edge 0 is
 the first edge of the domain's clock that samples the pin at the new level.
+
+After power-up every output is undefined until a reset has reached the logic,
+which is after edge 1 of a reset that is asserted from the start. Both resets
+must therefore be held low for at least two edges of their clocks before any
+port is used.
 
 7.2 Core reset alone
 --------------------

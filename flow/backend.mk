@@ -2,7 +2,7 @@
 # backend.mk : scan stitch, clock tree, routing and GDS of otc
 # ------------------------------------------------------------------
 
-.PHONY: scan cts grt route final gds
+.PHONY: scan cts grt route repair final gds
 
 # Wall time and peak memory of each tool run, for the runs table
 TIME = /usr/bin/time -f '%e s, %M kB peak' -o
@@ -28,10 +28,16 @@ CLOCK_DELAY_STEP     = 30
 CROSSING_SKEW        = 8
 CROSSING_MAX_BUFFERS = 30
 
-# Repair margins in ps
+# Repair margins in ps. Detailed routing took up to 25 ps of hold from
+# the fast corner (run 16), so the repair on the global route keeps more.
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 5
+ROUTE_HOLD_MARGIN    = 15
 HOLD_BUFFER_PERCENT  = 20
+
+# Registers on port paths within this many ps of their clock's mean
+# arrival, against the specification's 5% of the period
+PORT_SKEW_TARGET     = 40
 
 # Global route: share of each layer's tracks held back
 GRT_ADJUSTMENTS      = M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15
@@ -48,7 +54,7 @@ SRAM_GDS             =
 
 BACKEND_SETTINGS := SCAN_PORT_BUFFER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_GATE_CELL \
                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_CELL CLOCK_DELAY_STEP CROSSING_SKEW \
-                    CROSSING_MAX_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT \
+                    CROSSING_MAX_BUFFERS SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_SKEW_TARGET \
                     GRT_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS LAYOUT_TECH SRAM_GDS
 BACKEND_ENV := LIBS_FF CELL_GDS FUNC_SDC SHIFT_SDC $(BACKEND_SETTINGS)
 export $(BACKEND_ENV)
@@ -122,6 +128,32 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 	  $(TIME) $(@D)/drt.time $(OPENROAD) -log $(@D)/drt.log flow/drt.tcl
 
 # ==================================================================
+# Repair on the routed database
+# ==================================================================
+
+# Margins in ps. The repair's settings stamp this stage and the later
+# ones only, so that a change here keeps the route.
+REPAIR_SETUP_MARGIN  = 5
+REPAIR_HOLD_MARGIN   = 5
+
+REPAIR_ENV  := REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN RCX_RULES
+export $(REPAIR_ENV)
+REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
+
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
+
+repair: $(REPAIR_ODB)
+
+$(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/repair.tcl -- $(REPAIR_KEYS)
+
+$(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
+	mkdir -p $(@D)
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	  $(TIME) $(@D)/repair.time $(OPENROAD) -log $(@D)/repair.log flow/repair.tcl
+
+# ==================================================================
 # Fill, views and picture
 # ==================================================================
 
@@ -134,12 +166,12 @@ ROUTE_PICTURE := runs/route.png
 
 final: $(FINAL_ODB)
 
-$(FINAL_DIR)/final.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(BACKEND_KEYS)
+$(FINAL_DIR)/final.stamp: $(REPAIR_ODB) FORCE
+	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(REPAIR_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	INPUT_ODB=$(REPAIR_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(ROUTE_PICTURE) REPORT_DIR=$(@D) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(TIME) $(@D)/final.time $(OPENROAD) -gui -log $(@D)/final.log flow/final.tcl

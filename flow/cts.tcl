@@ -27,6 +27,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The functional constraints hold the scan ports off, and a later read of
+# the shift constraints does not undo that
+proc read_shift_sdc {} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    read_sdc $::env(SHIFT_SDC)
+}
+
 set block [ord::get_db_block]
 
 proc clock_gates {} {
@@ -450,7 +458,7 @@ report_corners "func repaired"
 
 # Scan shift paths run from QN to SI, which the functional constraints
 # hold off, so their hold is repaired under the shift constraints
-read_sdc $::env(SHIFT_SDC)
+read_shift_sdc
 estimate_parasitics -placement
 report_corners "shift"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

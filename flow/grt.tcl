@@ -24,6 +24,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The functional constraints hold the scan ports off, and a later read of
+# the shift constraints does not undo that
+proc read_shift_sdc {} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    read_sdc $::env(SHIFT_SDC)
+}
+
 set report_dir $::env(REPORT_DIR)
 
 proc report_corners {label} {
@@ -75,6 +83,133 @@ set overflow [route_and_count -congestion_iterations 50 -allow_congestion -verbo
 puts "grt: overflow $overflow"
 
 # ==================================================================
+# Port registers against the mean clock arrival
+# ==================================================================
+
+# Port budgets count from the mean arrival of each clock, so every
+# register on a port path must lie near that mean. Once routed, a leaf
+# buffer at the far end of its parent's wire clocks its registers late
+# (fetch response registers up to 87 ps after the mean on the frozen
+# netlist). Such a leaf gets a copy of its parent of its own, placed
+# beside the parent, which takes it off the parent's far wire at the
+# same depth.
+
+proc source_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Clock pins of the registers on port paths, by clock
+proc port_registers {} {
+    set ends {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path startpoint]
+    }
+    set pins {}
+    foreach pin $ends {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [$pin instance]
+        set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+        if {$clock_pin eq "" || [string match ICG* [get_property $inst ref_name]]} {
+            continue
+        }
+        set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+        dict set pins $clock [get_full_name $clock_pin] 1
+    }
+    return $pins
+}
+
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins -clock [get_clocks $clock]] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc report_port_skew {label} {
+    dict for {clock pins} [port_registers] {
+        set mean  [mean_arrival $clock]
+        set worst 0.0
+        set over  0
+        foreach name [dict keys $pins] {
+            set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+            if {abs($offset) > $::env(PORT_SKEW_TARGET)} {
+                incr over
+            }
+        }
+        puts [format "grt: port skew %-8s %-8s mean %6.1f ps  %4d registers  worst %+6.1f ps  %3d over %s ps" \
+            $label $clock $mean [dict size $pins] $worst $over $::env(PORT_SKEW_TARGET)]
+    }
+}
+
+proc split_late_leaves {} {
+    set block  [ord::get_db_block]
+    set leaves {}
+    dict for {clock pins} [port_registers] {
+        set mean [mean_arrival $clock]
+        foreach name [dict keys $pins] {
+            if {[get_property [get_pins $name] arrival_max_rise] - $mean > $::env(PORT_SKEW_TARGET)} {
+                set leaf [[source_of [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+                dict set leaves [$leaf getName] 1
+            }
+        }
+    }
+    set count 0
+    foreach name [dict keys $leaves] {
+        set leaf  [$block findInst $name]
+        set input [$leaf findITerm A]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set parent [[source_of [$input getNet]] getInst]
+        if {![string match BUF* [[$parent getMaster] getName]]} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [$parent getMaster] clock_split_$count]
+        set net  [odb::dbNet_create $block clock_split_net_$count]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$parent findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        lassign [$parent getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts "grt: $name now driven by clock_split_$count, a copy of [$parent getName]"
+        incr count
+    }
+    return $count
+}
+
+estimate_parasitics -global_routing
+report_port_skew "routed"
+if {$overflow == 0} {
+    global_route -start_incremental
+    set split [split_late_leaves]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
+    estimate_parasitics -global_routing
+    report_port_skew "split"
+}
+
+# ==================================================================
 # Repair on routed parasitics
 # ==================================================================
 
@@ -88,20 +223,26 @@ report_corners "routed"
 # A full route after the repairs was tried and dropped: it undid most of
 # the hold repair at FF (TNS from -0.8 ns back to -15 ns).
 if {$overflow == 0} {
-    repair_design
     global_route -start_incremental
+    repair_design
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+    # Scan shift hold under the shift constraints, as at the clock tree
+    read_shift_sdc
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    read_sdc $::env(FUNC_SDC)
+
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     check_placement -verbose
 
-    foreach report {congestion_design congestion_timing} {
+    foreach report {congestion_split congestion_design congestion_timing} {
         set overflow 0
         if {[file exists $report_dir/$report.rpt]} {
             set channel [open $report_dir/$report.rpt]
@@ -127,6 +268,7 @@ check_antennas -report_file $report_dir/antennas.rpt
 
 estimate_parasitics -global_routing
 report_corners "final"
+report_port_skew "final"
 report_clock_skew -setup
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20

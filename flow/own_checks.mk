@@ -8,17 +8,18 @@ OWN_DIR     := build/own_checks
 OWN_THREADS := 4
 
 # Each check reads what the flow has built and fails when it is missing.
-# The inputs below are the signed-off ones and can be set on the command
-# line for an earlier stage.
-RESET4_NETLIST ?=
+# The inputs below are the final views, and can be set on the command
+# line for an earlier stage (RESET4_NETLIST= runs the RTL). The kit has
+# one set of extraction rules, so one SPEF serves every corner.
+RESET4_NETLIST ?= $(FINAL_NETLIST)
 SCAN_ODB_IN    ?= $(FINAL_ODB)
 SCAN_RECORD    ?= $(BUILD)/stitch/chains.json
 VT_ODB         ?= $(FINAL_ODB)
 CLOCK_ODB      ?= $(FINAL_ODB)
-CLOCK_SPEF_SS  ?=
+CLOCK_SPEF_SS  ?= $(FINAL_SPEF)
 CLOCK_SPEF_FF  ?= $(CLOCK_SPEF_SS)
-IDLE_NETLIST   ?= $(SYNTH_NETLIST)
-IDLE_SPEF      ?=
+IDLE_NETLIST   ?= $(FINAL_NETLIST)
+IDLE_SPEF      ?= $(FINAL_SPEF)
 IDLE_SDC       ?= $(FUNC_SDC)
 
 own-checks: check-reset4 check-scan check-vt check-clocks check-idle
@@ -36,8 +37,7 @@ check-scan:
 	python3 scripts/check_scan.py --design $(DESIGN_JSON) --odb $(SCAN_ODB_IN) \
 	  --chains $(SCAN_RECORD) --work $(OWN_DIR)/scan
 
-# An estimate on the synthesized netlist until the final netlist and
-# its typical-corner SPEF are given
+# Without a SPEF the figure is an estimate
 check-idle:
 	python3 scripts/idle_power.py --design $(DESIGN_JSON) --netlist $(IDLE_NETLIST) \
 	  --jobs $(OWN_THREADS) --work $(OWN_DIR)/idle \

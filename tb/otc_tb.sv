@@ -19,6 +19,14 @@ module otc_tb;
 
   real  period_ns  = 1.111;
 
+  // Scan inputs carry noise in functional mode, which no register may take.
+  // A shift register makes it, so the bench's random draws stay as they were.
+  logic [15:0] scan_noise = 16'hACE1;
+
+  always @(negedge core_clk) begin
+    scan_noise <= {scan_noise[14:0], scan_noise[15] ^ scan_noise[13] ^ scan_noise[12] ^ scan_noise[10]};
+  end
+
   // Both clocks rise in one time step, so each domain samples the other as it
   // would in the block.
   initial begin
@@ -128,7 +136,7 @@ module otc_tb;
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .scan_en         (1'b0),
-    .scan_in         ('0),
+    .scan_in         (scan_noise),
     .scan_out        (scan_out)
   );
 

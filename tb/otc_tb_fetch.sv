@@ -245,6 +245,8 @@ module otc_tb_fetch
 
   // One process drives and checks, so that both see the same order of events.
 
+  bit reset_seen = 0;
+
   initial begin
     forever begin
       @(negedge core_clk);
@@ -259,6 +261,11 @@ module otc_tb_fetch
 
       @(posedge strobe);
       if (core_in_reset) begin
+        reset_seen = 1;
+      end
+
+      // outputs are undefined from power-up until the first reset arrives
+      if (core_in_reset || !reset_seen) begin
         if (open.size() != 0) begin
           cut_groups = open[0].groups;
           note($sformatf("fetch %h cut by core reset after %0d groups", open[0].pc, open[0].groups));
