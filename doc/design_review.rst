@@ -9,8 +9,10 @@ The architecture was reviewed before any design work began. Each finding was
 shown with a concrete case worked through the design step by step, and the
 area, pin and timing budgets were recomputed along the way. A later review of
 the trace start, recording and invalidation rules added rows R16 to R19. Every
-finding was found by reading and working the case by hand, and none came from
-a run. The fixes are part of Ozamiz-TC specification and Ozamiz-TC interface.
+finding up to R19 was found by reading and working the case by hand. Row R20
+came from the sign-off run of the routed frozen RTL (run 16 of the run
+records), and changes the clock plan. The fixes are part of Ozamiz-TC
+specification and Ozamiz-TC interface.
 
 2. Findings
 ===========
@@ -136,4 +138,12 @@ figures are kept in runs/. Serious findings each have a named test or run.
 |     | retires again, for example after the loop    |           | armed replaces it. A start in the same   | (tests/cases/review.*.hex), an   |
 |     | has exited. Lookups were made only while     |           | cycle wins over the new arm.             | armed loop that is never entered |
 |     | idle, so no other trace is ever built.       |           |                                          | again                            |
++-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+
+| R20 | Port paths with an RVT clock tree of about   | serious   | Clock buffers and gates are SLVT         | run 17 (``clock_vt.rst``), the   |
+|     | 780 ps at SS. The derates take about 80 ps   |           | (ICGx3), which halves the insertion. A   | sign-off run of run 18           |
+|     | from each port path, so the reset input      |           | leaf that clocks port registers late     | (``route.rst``)                  |
+|     | fails setup by 43 ps and the scan ports fail |           | gets its own copy of its parent. The     |                                  |
+|     | setup and hold in the functional mode.       |           | scan ports are timed in shift alone. The |                                  |
+|     | Fetch response registers lie 118 ps after    |           | reset input stays open (section 12.3 of  |                                  |
+|     | the mean, against 55 ps.                     |           | the specification).                      |                                  |
 +-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+

@@ -619,6 +619,12 @@ are swapped in and stitched after placement, and ``scan_en`` is held at 0 in
 the functional mode. In ``shift`` both clocks run at 10 ns, and every port has
 900 ps against that period. The SRAMs are not on the chains.
 
+In the functional mode every scan flop takes D, so ``scan_in`` reaches no
+register, and ``scan_out`` is not sampled. The functional constraints therefore
+hold both off, and the scan ports are timed in ``shift`` alone. The functional
+bench drives a changing pattern on ``scan_in`` in every run, so that a gate
+netlist in which a register took it would fail.
+
 11. Floorplan
 =============
 
@@ -714,6 +720,17 @@ Both clocks enter at the south edge. Each root gate of section 9 sits near the
 root of its tree. The gates enabled from port valids are the exception. The
 intake port gate is placed at the west pins and the fetch gate at the north
 pins, because their enables arrive late (section 12.3).
+
+The port budgets count from the mean clock arrival at the registers, and the
+clock path of a port register shares only the clock port with the register
+that gives the mean. The 5% derates therefore apply to both whole paths, so
+each port path loses about a tenth of the insertion delay. The trees are
+built from SLVT buffers, and every clock gate is an SLVT ICGx3, which took the
+mean insertion of ``core_clk`` at SS from 740 ps to 462 ps at placement (run
+records, clock tree in SLVT). A leaf buffer that clocks port registers more
+than 40 ps after the mean is given its own copy of its parent at global route,
+so that every port register lies within the 55 ps (5% of the period) that the
+limits allow.
 
 11.6 Ten banks
 --------------
@@ -820,7 +837,11 @@ delay. The SRAM clock-to-output is 218 ps in its typical-only Liberty view.
 
 The AXI ports have 900 ps outside against 2,222 ps, which leaves more than
 1,100 ps inside. The reset input leaves the least margin, so its first flop
-sits at the pin.
+sits at the pin. The estimates above leave out the derates on the clock paths,
+which take about a tenth of the insertion delay from each port path (section
+11.5). For the reset input that is about 50 ps, and its hold at FF then needs
+more input delay than its setup at SS allows (run records, clock tree in
+SLVT).
 
 The placement of the frozen RTL (run 4 of the run records) leaves 40.0 ps on
 its worst path at SS with ideal clocks, from the profiler's lookup register
@@ -876,7 +897,7 @@ idle standard-cell power                at most 15% of the workload's
 static IR drop                          at most 3% per rail
 ======================================  ===========================================
 
-Flops and clock buffers are RVT. Repair may use LVT and SLVT cells, and a
-recovery step after routing swaps SLVT cells back where slack allows. The cell
+Flops are RVT, and clock buffers and clock gates are SLVT (section 11.5).
+Repair may use LVT and SLVT cells. The cell
 ceiling of 100,000 guards against synthesis settings, while 50,000 stays the
 planned size.

@@ -31,6 +31,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 14   B, 60,761 cells  308.34 x 154.17  global rt  -66.2     -825.3     -105.5     0              27,104 (59%)  `route.rst`_
 15   C, 55,489 cells  308.34 x 154.17  global rt  -70.6     -1,158.3   -116.5     0              26,543 (58%)  `route.rst`_
 16   C, 55,489 cells  308.34 x 154.17  final      -60.5     -612.7     -114.5     0         0    26,719 (59%)  `route.rst`_
+17   C, 55,489 cells  308.34 x 154.17  global rt  -52.5     -356.7     -36.5      0              26,395 (58%)  `clock_vt.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -41,7 +42,9 @@ same outline. Runs 5 to 11 were trials of the back-end stages on netlists A
 and B, recorded in ``scan_chains.rst`` and ``cts_balance.rst``. Run 12 took
 netlist C through the clock tree and global routing, with timing after repair
 and a propagated tree (hold at SS), and its detailed routing had not finished
-when it was recorded.
+when it was recorded. Run 17 repeated run 12 with the clock tree in SLVT
+(``clock_vt.rst``), and its detailed routing was stopped in favour of the next
+run, which also changed the global route stage.
 
 The floorplan check and the checks of the placement stage were each seen to
 fail on damaged inputs (``place_checks.rst``).
@@ -53,3 +56,4 @@ fail on damaged inputs (``place_checks.rst``).
 .. _scan_chains.rst: scan_chains.rst
 .. _cts_balance.rst: cts_balance.rst
 .. _route.rst: route.rst
+.. _clock_vt.rst: clock_vt.rst
