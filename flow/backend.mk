@@ -2,7 +2,7 @@
 # backend.mk : scan stitch, clock tree, routing and GDS of otc
 # ------------------------------------------------------------------
 
-.PHONY: scan cts grt route repair final gds
+.PHONY: scan cts grt route recover final gds
 
 # Wall time and peak memory of each tool run, for the runs table
 TIME = /usr/bin/time -f '%e s, %M kB peak' -o
@@ -128,30 +128,30 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 	  $(TIME) $(@D)/drt.time $(OPENROAD) -log $(@D)/drt.log flow/drt.tcl
 
 # ==================================================================
-# Repair on the routed database
+# SLVT recovery on the routed database
 # ==================================================================
 
-# Margins in ps. The repair's settings stamp this stage and the later
-# ones only, so that a change here keeps the route.
-REPAIR_SETUP_MARGIN  = 5
-REPAIR_HOLD_MARGIN   = 5
+# Setup margin in ps that a recovered cell's outputs must keep. The
+# stage's settings stamp it and the later stages only, so that a change
+# here keeps the route.
+RECOVERY_MARGIN := 10
 
-REPAIR_ENV  := REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN RCX_RULES
-export $(REPAIR_ENV)
-REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
+RECOVER_ENV  := RECOVERY_MARGIN RCX_RULES
+export $(RECOVER_ENV)
+RECOVER_KEYS  = $(BACKEND_KEYS) $(foreach name,$(RECOVER_ENV),"$(name)=$($(name))")
 
-REPAIR_DIR := $(BUILD)/repair
-REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
+RECOVER_DIR := $(BUILD)/recover
+RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 
-repair: $(REPAIR_ODB)
+recover: $(RECOVER_ODB)
 
-$(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/repair.tcl -- $(REPAIR_KEYS)
+$(RECOVER_DIR)/recover.stamp: $(ROUTE_ODB) FORCE
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/recover.tcl -- $(RECOVER_KEYS)
 
-$(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
+$(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
-	  $(TIME) $(@D)/repair.time $(OPENROAD) -log $(@D)/repair.log flow/repair.tcl
+	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================
 # Fill, views and picture
@@ -166,12 +166,12 @@ ROUTE_PICTURE := runs/route.png
 
 final: $(FINAL_ODB)
 
-$(FINAL_DIR)/final.stamp: $(REPAIR_ODB) FORCE
-	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(REPAIR_KEYS)
+$(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(REPAIR_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(ROUTE_PICTURE) REPORT_DIR=$(@D) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(TIME) $(@D)/final.time $(OPENROAD) -gui -log $(@D)/final.log flow/final.tcl

@@ -223,13 +223,14 @@ report_corners "routed"
 # A full route after the repairs was tried and dropped: it undid most of
 # the hold repair at FF (TNS from -0.8 ns back to -15 ns).
 if {$overflow == 0} {
-    global_route -start_incremental
+    # The repairs run on the routed estimate, so the incremental route
+    # opens after each of them, which the estimator requires
     repair_design
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 
     estimate_parasitics -global_routing
-    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
@@ -238,6 +239,7 @@ if {$overflow == 0} {
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     read_sdc $::env(FUNC_SDC)
 
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     check_placement -verbose
