@@ -39,6 +39,7 @@ HOLD_BUFFER_PERCENT  = 20
 # arrival, against the specification's 5% of the period
 PORT_SKEW_TARGET     = 40
 
+
 # Global route: share of each layer's tracks held back
 GRT_ADJUSTMENTS      = M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15
 
@@ -111,8 +112,14 @@ grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 
 # The congestion picture needs the GUI, which runs offscreen
+# Clock slew at the register pins in ps at SS, which leaves room under
+# the 60 ps that sign-off allows at TT. It stamps this stage and the
+# later ones only.
+CLOCK_SLEW_TARGET := 70
+export CLOCK_SLEW_TARGET
+
 $(GRT_DIR)/grt.stamp: $(CTS_ODB) FORCE
-	@scripts/stamp.sh $@ $(CTS_ODB) $(SDC_FILES) flow/grt.tcl -- $(BACKEND_KEYS)
+	@scripts/stamp.sh $@ $(CTS_ODB) $(SDC_FILES) flow/grt.tcl -- $(BACKEND_KEYS) "CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET)"
 
 $(GRT_ODB): $(GRT_DIR)/grt.stamp
 	mkdir -p $(@D)

@@ -210,6 +210,112 @@ if {$overflow == 0} {
 }
 
 # ==================================================================
+# Clock slew at the registers
+# ==================================================================
+
+# Routed, some leaf nets spread their registers over long wires, and their
+# clock pins see up to 240 ps of slew at TT (run 17), against 60 ps. The
+# far half of such a leaf's registers, along its longer side, moves to a
+# copy of the leaf placed at their centre. The copy is fed like the leaf,
+# so both halves stay at the same depth.
+
+proc slow_leaves {} {
+    set leaves {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] <= $::env(CLOCK_SLEW_TARGET)} {
+            continue
+        }
+        set source [source_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+            dict set leaves [[$source getInst] getName] 1
+        }
+    }
+    return [dict keys $leaves]
+}
+
+proc split_slow_leaves {pass} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [slow_leaves] {
+        set leaf  [$block findInst $name]
+        set sinks {}
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set leaf_at [expr {$axis == 1 ? $leaf_x : $leaf_y}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set half   [expr {[llength $sorted] / 2}]
+        set low    [lrange $sorted 0 [expr {$half - 1}]]
+        set high   [lrange $sorted $half end]
+        set low_at  [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+        set high_at [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+        set far [expr {abs($high_at - $leaf_at) >= abs($low_at - $leaf_at) ? $high : $low}]
+
+        set copy [odb::dbInst_create $block [$leaf getMaster] clock_leaf_${pass}_$count]
+        set net  [odb::dbNet_create $block clock_leaf_net_${pass}_$count]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+
+proc report_clock_slew {label} {
+    set over  0
+    set worst 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $::env(CLOCK_SLEW_TARGET)} {
+            incr over
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    puts [format "grt: clock slew %-8s worst %6.1f ps  %4d register clock pins over %s ps" \
+        $label $worst $over $::env(CLOCK_SLEW_TARGET)]
+}
+
+report_clock_slew "routed"
+if {$overflow == 0} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+        global_route -start_incremental
+        set split [split_slow_leaves $pass]
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report_dir/congestion_slew_$pass.rpt
+        estimate_parasitics -global_routing
+        puts "grt: pass $pass, $split leaf buffers split"
+        report_clock_slew "split"
+    }
+    report_port_skew "slew"
+
+    # The repairs below stop at EST-0104 after incremental routes, so the
+    # whole design is routed again first
+    set overflow [route_and_count -congestion_iterations 50 -allow_congestion -verbose \
+                      -congestion_report_file $report_dir/congestion_clock.rpt]
+    puts "grt: overflow $overflow after the clock changes"
+}
+
+# ==================================================================
 # Repair on routed parasitics
 # ==================================================================
 
@@ -244,7 +350,7 @@ if {$overflow == 0} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     check_placement -verbose
 
-    foreach report {congestion_split congestion_design congestion_timing} {
+    foreach report {congestion_split congestion_slew_0 congestion_slew_1 congestion_design congestion_timing} {
         set overflow 0
         if {[file exists $report_dir/$report.rpt]} {
             set channel [open $report_dir/$report.rpt]
@@ -271,6 +377,7 @@ check_antennas -report_file $report_dir/antennas.rpt
 estimate_parasitics -global_routing
 report_corners "final"
 report_port_skew "final"
+report_clock_slew "final"
 report_clock_skew -setup
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
