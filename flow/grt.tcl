@@ -295,24 +295,24 @@ proc report_clock_slew {label} {
         $label $worst $over $::env(CLOCK_SLEW_TARGET)]
 }
 
+# An incremental route after these splits ends in congestion (GRT-0116),
+# and the repairs below stop at EST-0104 after incremental routes, so the
+# whole design is routed again after each pass
 report_clock_slew "routed"
 if {$overflow == 0} {
     for {set pass 0} {$pass < 2} {incr pass} {
-        global_route -start_incremental
         set split [split_slow_leaves $pass]
         detailed_placement
-        global_route -end_incremental -congestion_report_file $report_dir/congestion_slew_$pass.rpt
+        set overflow [route_and_count -congestion_iterations 50 -allow_congestion -verbose \
+                          -congestion_report_file $report_dir/congestion_slew_$pass.rpt]
         estimate_parasitics -global_routing
-        puts "grt: pass $pass, $split leaf buffers split"
+        puts "grt: pass $pass, $split leaf buffers split, overflow $overflow"
         report_clock_slew "split"
+        if {$overflow != 0} {
+            break
+        }
     }
     report_port_skew "slew"
-
-    # The repairs below stop at EST-0104 after incremental routes, so the
-    # whole design is routed again first
-    set overflow [route_and_count -congestion_iterations 50 -allow_congestion -verbose \
-                      -congestion_report_file $report_dir/congestion_clock.rpt]
-    puts "grt: overflow $overflow after the clock changes"
 }
 
 # ==================================================================
@@ -350,7 +350,7 @@ if {$overflow == 0} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     check_placement -verbose
 
-    foreach report {congestion_split congestion_slew_0 congestion_slew_1 congestion_design congestion_timing} {
+    foreach report {congestion_split congestion_design congestion_timing} {
         set overflow 0
         if {[file exists $report_dir/$report.rpt]} {
             set channel [open $report_dir/$report.rpt]

@@ -30,9 +30,17 @@ read_slang --top $top --keep-hierarchy --ignore-assertions \
 
 hierarchy -check -top $top
 
+yosys proc
+
+# Register arrays become one register for each entry here. Left to the
+# memory pass, they were widened into words (writer_pos by 32), whose
+# flops carry other entries' names, so that sign-off paired the wrong
+# bits with the RTL.
+memory_collect
+memory_map
+
 # Bits of a register that drives a kept net are mapped one by one, so
 # that wreduce and opt_merge leave its copies apart
-yosys proc
 select -set kept w:* a:keep %i %ci1 {t:$*dff*} %i
 setattr -set keep 1 @kept
 simplemap @kept
