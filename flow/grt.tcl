@@ -198,89 +198,14 @@ proc split_late_leaves {} {
     return $count
 }
 
-estimate_parasitics -global_routing
-report_port_skew "routed"
-if {$overflow == 0} {
-    global_route -start_incremental
-    set split [split_late_leaves]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
-    estimate_parasitics -global_routing
-    report_port_skew "split"
-}
-
 # ==================================================================
 # Clock slew at the registers
 # ==================================================================
 
-# Routed, some leaf nets spread their registers over long wires, and their
-# clock pins see up to 240 ps of slew at TT (run 17), against 60 ps. The
-# far half of such a leaf's registers, along its longer side, moves to a
-# copy of the leaf placed at their centre. The copy is fed like the leaf,
-# so both halves stay at the same depth.
-
-proc slow_leaves {} {
-    set leaves {}
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property $pin slew_max_rise] <= $::env(CLOCK_SLEW_TARGET)} {
-            continue
-        }
-        set source [source_of [[sta::sta_to_db_pin $pin] getNet]]
-        if {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
-            dict set leaves [[$source getInst] getName] 1
-        }
-    }
-    return [dict keys $leaves]
-}
-
-proc split_slow_leaves {pass} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach name [slow_leaves] {
-        set leaf  [$block findInst $name]
-        set sinks {}
-        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend sinks [list $iterm $x $y]
-            }
-        }
-        if {[llength $sinks] < 2} {
-            continue
-        }
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set leaf_at [expr {$axis == 1 ? $leaf_x : $leaf_y}]
-        set sorted [lsort -integer -index $axis $sinks]
-        set half   [expr {[llength $sorted] / 2}]
-        set low    [lrange $sorted 0 [expr {$half - 1}]]
-        set high   [lrange $sorted $half end]
-        set low_at  [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
-        set high_at [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
-        set far [expr {abs($high_at - $leaf_at) >= abs($low_at - $leaf_at) ? $high : $low}]
-
-        set copy [odb::dbInst_create $block [$leaf getMaster] clock_leaf_${pass}_$count]
-        set net  [odb::dbNet_create $block clock_leaf_net_${pass}_$count]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-        [$copy findITerm Y] connect $net
-        foreach sink $far {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        incr count
-    }
-    return $count
-}
-
+# Reported only. Splitting the slow leaves at this stage was tried (run
+# 18): two passes took the pins over 70 ps at SS from 234 to 30, but the
+# worst stayed at 249 ps and the fetch response registers moved 74 ps
+# after the mean again.
 proc report_clock_slew {label} {
     set over  0
     set worst 0.0
@@ -293,26 +218,6 @@ proc report_clock_slew {label} {
     }
     puts [format "grt: clock slew %-8s worst %6.1f ps  %4d register clock pins over %s ps" \
         $label $worst $over $::env(CLOCK_SLEW_TARGET)]
-}
-
-# An incremental route after these splits ends in congestion (GRT-0116),
-# and the repairs below stop at EST-0104 after incremental routes, so the
-# whole design is routed again after each pass
-report_clock_slew "routed"
-if {$overflow == 0} {
-    for {set pass 0} {$pass < 2} {incr pass} {
-        set split [split_slow_leaves $pass]
-        detailed_placement
-        set overflow [route_and_count -congestion_iterations 50 -allow_congestion -verbose \
-                          -congestion_report_file $report_dir/congestion_slew_$pass.rpt]
-        estimate_parasitics -global_routing
-        puts "grt: pass $pass, $split leaf buffers split, overflow $overflow"
-        report_clock_slew "split"
-        if {$overflow != 0} {
-            break
-        }
-    }
-    report_port_skew "slew"
 }
 
 # ==================================================================
@@ -350,7 +255,7 @@ if {$overflow == 0} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     check_placement -verbose
 
-    foreach report {congestion_split congestion_design congestion_timing} {
+    foreach report {congestion_design congestion_timing} {
         set overflow 0
         if {[file exists $report_dir/$report.rpt]} {
             set channel [open $report_dir/$report.rpt]
@@ -359,6 +264,28 @@ if {$overflow == 0} {
         }
         puts "grt: $overflow congested places after $report"
     }
+}
+
+# The split comes after the repairs, which stop at EST-0104 once an
+# incremental route has run
+estimate_parasitics -global_routing
+report_port_skew "repaired"
+report_clock_slew "repaired"
+if {$overflow == 0} {
+    global_route -start_incremental
+    set split [split_late_leaves]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_split.rpt
+    estimate_parasitics -global_routing
+    report_port_skew "split"
+
+    set overflow 0
+    if {[file exists $report_dir/congestion_split.rpt]} {
+        set channel [open $report_dir/congestion_split.rpt]
+        set overflow [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    puts "grt: $split leaves split, $overflow congested places after congestion_split"
 }
 
 # ==================================================================
