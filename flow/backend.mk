@@ -153,11 +153,13 @@ RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 recover: $(RECOVER_ODB)
 
 $(RECOVER_DIR)/recover.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/recover.tcl -- $(RECOVER_KEYS)
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/recover.tcl -- $(RECOVER_KEYS)
 
 $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================

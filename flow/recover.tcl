@@ -52,7 +52,8 @@ proc extract_both {spef} {
     read_spef -corner fast $spef
 }
 
-extract_both $::env(REPORT_DIR)/routed.spef
+read_spef -corner slow $::env(ROUTED_SPEF)
+read_spef -corner fast $::env(ROUTED_SPEF)
 report_corners "routed"
 
 # ==================================================================
