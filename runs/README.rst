@@ -32,6 +32,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 15   C, 55,489 cells  308.34 x 154.17  global rt  -70.6     -1,158.3   -116.5     0              26,543 (58%)  `route.rst`_
 16   C, 55,489 cells  308.34 x 154.17  final      -60.5     -612.7     -114.5     0         0    26,719 (59%)  `route.rst`_
 17   C, 55,489 cells  308.34 x 154.17  global rt  -52.5     -356.7     -36.5      0              26,395 (58%)  `clock_vt.rst`_
+19   D, 55,070 cells  308.34 x 154.17  signoff    -129.2    -129.2     -75.8      0         0    26,655 (59%)  this table
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -45,6 +46,21 @@ and a propagated tree (hold at SS), and its detailed routing had not finished
 when it was recorded. Run 17 repeated run 12 with the clock tree in SLVT
 (``clock_vt.rst``), and its detailed routing was stopped in favour of the next
 run, which also changed the global route stage.
+
+Run 19 is the first whole ``make signoff`` from an empty build folder
+(commit 7009136, netlist D: the frozen RTL with register arrays mapped one
+entry at a time). Its figures are sign-off's, from the extracted final
+database at SS (setup at the reset input, hold at the scan inputs in the
+shift mode). Its first pass failed routing, DRC and LVS because the SLVT
+recovery stage extracted parasitics before writing its database, which drops
+the router's patches (22,056 M2 minimum-area and 21,765 V1 enclosure
+markers, 11 wires missing from the GDS). With the extraction in a session of
+its own (commit 3bd6ebc) the recovery, final, GDS and sign-off stages were
+run again, and routing, DRC and LVS passed. A routed hold and slew repair was
+tried on the same database: it inserted 408 hold and 23 slew buffers and
+cleared 425 nets, but the detailed router reran track assignment on every
+net and reached 28 GB before it was stopped, so the stage was not kept.
+Run 18 was a set of global-route trials, recorded in ``clock_vt.rst``.
 
 The floorplan check and the checks of the placement stage were each seen to
 fail on damaged inputs (``place_checks.rst``).
