@@ -140,8 +140,8 @@ figures are kept in runs/. Serious findings each have a named test or run.
 |     | idle, so no other trace is ever built.       |           |                                          | again                            |
 +-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+
 | R20 | Port paths with an RVT clock tree of about   | serious   | Clock buffers and gates are SLVT         | run 17 (``clock_vt.rst``), the   |
-|     | 780 ps at SS. The derates take about 80 ps   |           | (ICGx3), which halves the insertion. A   | sign-off run of run 18           |
-|     | from each port path, so the reset input      |           | leaf that clocks port registers late     | (``route.rst``)                  |
+|     | 780 ps at SS. The derates take about 80 ps   |           | (ICGx3), which halves the insertion. A   | sign-off run of run 19           |
+|     | from each port path, so the reset input      |           | leaf that clocks port registers late     | (runs table)                     |
 |     | fails setup by 43 ps and the scan ports fail |           | gets its own copy of its parent. The     |                                  |
 |     | setup and hold in the functional mode.       |           | scan ports are timed in shift alone. The |                                  |
 |     | Fetch response registers lie 118 ps after    |           | reset input stays open (section 12.3 of  |                                  |

@@ -60,7 +60,9 @@ run again, and routing, DRC and LVS passed. A routed hold and slew repair was
 tried on the same database: it inserted 408 hold and 23 slew buffers and
 cleared 425 nets, but the detailed router reran track assignment on every
 net and reached 28 GB before it was stopped, so the stage was not kept.
-Run 18 was a set of global-route trials, recorded in ``clock_vt.rst``.
+Run 18 was a set of global-route trials on run 17's clock tree (hold repair
+ahead of the reset path, slow clock leaves split), whose figures are quoted
+in ``signoff/pending`` and which has no record of its own.
 
 The floorplan check and the checks of the placement stage were each seen to
 fail on damaged inputs (``place_checks.rst``).
