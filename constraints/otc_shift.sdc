@@ -43,8 +43,16 @@ set_timing_derate -late  1.10 -cell_delay $srams
 # Mode
 # ==================================================================
 
-# Scan enable is held high, so every register shifts
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is held high, so every register shifts. The flow's repair
+# sessions leave it free, because OpenSTA passes no clock edge through
+# a clock gate whose test enable is held at 1, and the registers behind
+# the gates would go untimed there.
+if {![info exists ::scan_enable_free]} {
+    set ::scan_enable_free 0
+}
+if {!$::scan_enable_free} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ==================================================================
 # Drivers and loads

@@ -28,10 +28,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The functional constraints hold the scan ports off, and a later read of
-# the shift constraints does not undo that
+# the shift constraints does not undo that. Scan enable stays free here
+# (see the shift constraints), so the registers behind the clock gates
+# keep their shift paths.
 proc read_shift_sdc {} {
     unset_path_exceptions -from [get_ports {scan_in[*]}]
     unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    unset_case_analysis [get_ports scan_en]
+    set ::scan_enable_free 1
     read_sdc $::env(SHIFT_SDC)
 }
 
