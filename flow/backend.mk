@@ -35,6 +35,11 @@ HOLD_MARGIN          = 5
 ROUTE_HOLD_MARGIN    = 15
 HOLD_BUFFER_PERCENT  = 20
 
+# Slew margin in percent of the Liberty limit for the repair on the
+# global route. The far bank pairs' read data slewed up to 432.6 ps
+# once routed, against 320 ps (run 19).
+ROUTE_SLEW_MARGIN    = 20
+
 # Registers on port paths within this many ps of their clock's mean
 # arrival, against the specification's 5% of the period
 PORT_SKEW_TARGET     = 40
@@ -55,7 +60,7 @@ SRAM_GDS             =
 
 BACKEND_SETTINGS := SCAN_PORT_BUFFER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_GATE_CELL \
                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_CELL CLOCK_DELAY_STEP CROSSING_SKEW \
-                    CROSSING_MAX_BUFFERS SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_SKEW_TARGET \
+                    CROSSING_MAX_BUFFERS SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_SLEW_MARGIN PORT_SKEW_TARGET \
                     GRT_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS LAYOUT_TECH SRAM_GDS
 BACKEND_ENV := LIBS_FF CELL_GDS FUNC_SDC SHIFT_SDC $(BACKEND_SETTINGS)
 export $(BACKEND_ENV)

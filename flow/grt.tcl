@@ -240,7 +240,7 @@ report_corners "routed"
 if {$overflow == 0} {
     # The repairs run on the routed estimate, so the incremental route
     # opens after each of them, which the estimator requires
-    repair_design
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
