@@ -2,7 +2,7 @@
 # backend.mk : scan stitch, clock tree, routing and GDS of otc
 # ------------------------------------------------------------------
 
-.PHONY: scan cts grt route recover final gds
+.PHONY: scan cts grt route repair recover final gds
 
 # Wall time and peak memory of each tool run, for the runs table
 TIME = /usr/bin/time -f '%e s, %M kB peak' -o
@@ -140,6 +140,34 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 	  $(TIME) $(@D)/drt.time $(OPENROAD) -log $(@D)/drt.log flow/drt.tcl
 
 # ==================================================================
+# Hold and slew repair on the routed database
+# ==================================================================
+
+# Slew margin in percent for the repair on extracted wires, where only
+# the new buffers' wires are estimates. The stage's settings stamp it
+# and the later stages only, so that a change here keeps the route.
+REPAIR_SLEW_MARGIN := 10
+
+REPAIR_ENV  := REPAIR_SLEW_MARGIN RCX_RULES
+export $(REPAIR_ENV)
+REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
+
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
+
+repair: $(REPAIR_ODB)
+
+$(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl -- $(REPAIR_KEYS)
+
+$(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
+	mkdir -p $(@D)
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	  $(TIME) $(@D)/repair.time $(OPENROAD) -log $(@D)/repair.log flow/repair.tcl
+
+# ==================================================================
 # SLVT recovery on the routed database
 # ==================================================================
 
@@ -150,21 +178,21 @@ RECOVERY_MARGIN := 10
 
 RECOVER_ENV  := RECOVERY_MARGIN RCX_RULES
 export $(RECOVER_ENV)
-RECOVER_KEYS  = $(BACKEND_KEYS) $(foreach name,$(RECOVER_ENV),"$(name)=$($(name))")
+RECOVER_KEYS  = $(REPAIR_KEYS) $(foreach name,$(RECOVER_ENV),"$(name)=$($(name))")
 
 RECOVER_DIR := $(BUILD)/recover
 RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 
 recover: $(RECOVER_ODB)
 
-$(RECOVER_DIR)/recover.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/recover.tcl -- $(RECOVER_KEYS)
+$(RECOVER_DIR)/recover.stamp: $(REPAIR_ODB) FORCE
+	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/recover.tcl -- $(RECOVER_KEYS)
 
 $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	INPUT_ODB=$(REPAIR_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	INPUT_ODB=$(REPAIR_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================

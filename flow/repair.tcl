@@ -1,0 +1,234 @@
+# ------------------------------------------------------------------
+# repair.tcl : otc hold and slew repair on the routed database
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Kit, database and constraints
+# ==================================================================
+
+define_corners slow fast
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+
+read_db $::env(INPUT_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+if {![grt::have_routes]} {
+    error "repair: the database holds no global route"
+}
+
+# The parasitics come from a session of their own (extract.tcl)
+read_spef -corner slow $::env(ROUTED_SPEF)
+read_spef -corner fast $::env(ROUTED_SPEF)
+
+# Scan enable stays free, as at the clock tree
+proc read_shift_sdc {} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    unset_case_analysis [get_ports scan_en]
+    set ::scan_enable_free 1
+    read_sdc $::env(SHIFT_SDC)
+}
+
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        set corner [sta::find_scene $scene]
+        puts [format "repair: %-14s %s setup WNS %7.1f ps  TNS %10.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
+            $label $scene \
+            [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+    }
+}
+
+proc report_slew {label} {
+    set violators [sta::max_slew_violation_count]
+    puts "repair: $label $violators pins over their slew limit"
+}
+
+# ==================================================================
+# State before the repairs
+# ==================================================================
+
+# Master and place of each cell, and the terminals of each net, so that
+# the nets whose pins changed can be found afterwards
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getName]
+    }
+    return [lsort $terminals]
+}
+
+set cells_before [cell_states]
+set nets_before  {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set nets_before [$net getName] [net_terminals $net]
+}
+
+report_corners "routed"
+report_slew "routed"
+
+# ==================================================================
+# Repairs
+# ==================================================================
+
+global_route -start_incremental
+
+# Slew and load on the extracted wires of the far bank pairs
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_corners "func repaired"
+
+read_shift_sdc
+report_corners "shift"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_corners "shift repaired"
+read_sdc $::env(FUNC_SDC)
+
+# ==================================================================
+# Placement of new and resized cells
+# ==================================================================
+
+# Cells that the repairs left alone are locked, so that the legaliser
+# moves only the new and resized ones
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+        continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==================================================================
+# Nets to route again
+# ==================================================================
+
+# A net is routed again when it is new, when its terminals changed, or
+# when one of its cells was moved or given another master
+set changed_cells {}
+set cells_after [cell_states]
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set changed_cells $name 1
+    }
+}
+
+set dirty {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set reroute [expr {![dict exists $nets_before $name]
+                       || [dict get $nets_before $name] ne [net_terminals $net]}]
+    if {!$reroute} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set reroute 1
+                break
+            }
+        }
+    }
+    if {$reroute} {
+        lappend dirty $net
+    }
+}
+
+set destroyed 0
+foreach net $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "repair: [dict size $changed_cells] cells new, moved or resized, [llength $dirty] nets to route again, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+set congested 0
+if {[file exists $report_dir/congestion.rpt]} {
+    set channel [open $report_dir/congestion.rpt]
+    set congested [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+puts "repair: $congested congested places after the incremental global route"
+
+# ==================================================================
+# Detailed route of the changed nets
+# ==================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+detailed_route \
+    -droute_end_iter      $::env(DRT_END_ITERATION) \
+    -output_drc           $report_dir/drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose              1
+
+set markers 0
+if {[file exists $report_dir/drc.rpt]} {
+    set channel [open $report_dir/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "repair: $markers DRC markers"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "repair: $unrouted unrouted signal nets"
+
+report_design_area
+
+write_db $::env(OUTPUT_ODB)
+
+if {$unrouted > 0} {
+    error "repair: $unrouted signal nets have no wire"
+}
