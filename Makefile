@@ -90,12 +90,12 @@ early: $(PLACE_ODB)
 
 ci: check-bench early check-floorplan
 
-# The whole sign-off run and the own checks all run, and the target
-# fails if any of them failed. SIGNOFF OPEN passes, since each of its
+# The hand-off views, the whole sign-off run and the own checks all
+# run, and the target fails if any of them failed. SIGNOFF OPEN passes, since each of its
 # misses stands in signoff/pending.
 OWN_CHECKS := check-floorplan check-reset4 check-scan check-vt check-clocks check-idle
 
-signoff: $(FINAL_GDS) $(PLACE_ODB)
+signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS)
 	mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/otc.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \

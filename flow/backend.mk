@@ -230,3 +230,48 @@ $(FINAL_DIR)/gds.stamp: $(FINAL_ODB) FORCE
 $(FINAL_GDS): $(FINAL_DIR)/gds.stamp
 	INPUT_DEF=$(FINAL_DEF) OUTPUT_GDS=$@ \
 	  $(TIME) $(@D)/gds.time klayout -zz -r flow/stream_gds.py 2>&1 | tee $(@D)/gds.log
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+VIEWS_DIR     := $(BUILD)/views
+VIEW_CORNERS  := SS TT FF
+VIEW_LIBERTY  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SDC      := $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+VIEW_COPIES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
+VIEWS         := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_SDC) $(VIEW_COPIES)
+
+.PHONY: views
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/views.stamp: $(FINAL_GDS) FORCE
+	@scripts/stamp.sh $@ $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(SDC_FILES) \
+	  flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl -- $(RECOVER_KEYS)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/views.stamp
+	INPUT_ODB=$(FINAL_ODB) OUTPUT_LEF=$@ \
+	  $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/views.stamp
+	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) VIEW_LIBS="$(LIBS_$*)" \
+	  VIEW_NAME=$(DESIGN)_$* OUTPUT_LIB=$@ \
+	  $(OPENROAD) -log $(@D)/timing_view_$*.log flow/timing_view.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/views.stamp
+	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) MODE_SDC=$(FUNC_SDC) OUTPUT_SDC=$@ \
+	  $(OPENROAD) -log $(@D)/func_sdc.log flow/mode_sdc.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/views.stamp
+	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) MODE_SDC=$(SHIFT_SDC) OUTPUT_SDC=$@ \
+	  $(OPENROAD) -log $(@D)/shift_sdc.log flow/mode_sdc.tcl
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/views.stamp
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/views.stamp
+	cp $(FINAL_NETLIST) $@
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/views.stamp
+	cp $(FINAL_SPEF) $@
