@@ -148,7 +148,12 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 # and the later stages only, so that a change here keeps the route.
 REPAIR_SLEW_MARGIN := 10
 
-REPAIR_ENV  := REPAIR_SLEW_MARGIN RCX_RULES
+# Input ports whose paths to their first register turn SLVT while setup
+# at SS misses, as long as hold at FF keeps this many ps (flow/port_vt.tcl)
+SLVT_PORTS           := core_rst_n axi_rst_n
+SLVT_PORT_HOLD_FLOOR := 1
+
+REPAIR_ENV  := REPAIR_SLEW_MARGIN SLVT_PORTS SLVT_PORT_HOLD_FLOOR RCX_RULES
 export $(REPAIR_ENV)
 REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
 
@@ -158,7 +163,7 @@ REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 repair: $(REPAIR_ODB)
 
 $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl -- $(REPAIR_KEYS)
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
 
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)

@@ -63,12 +63,19 @@ proc report_slew {label} {
 # ==================================================================
 
 # Master and place of each cell, and the terminals of each net, so that
-# the nets whose pins changed can be found afterwards
+# the nets whose pins changed can be found afterwards. The three Vt
+# flavours of a cell share one layout, so a master is named without its
+# flavour, and a swap of flavour reroutes nothing.
+proc footprint {inst} {
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
         lassign [$inst getLocation] x y
-        dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        dict set states [$inst getName] [list [footprint $inst] $x $y [$inst getOrient]]
     }
     return $states
 }
@@ -114,6 +121,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 report_corners "shift repaired"
 read_sdc $::env(FUNC_SDC)
 
+# The reset inputs' setup at SS, against their hold at FF
+source flow/port_vt.tcl
+port_chains_to_slvt $::env(SLVT_PORTS) $::env(SLVT_PORT_HOLD_FLOOR)
+report_corners "reset paths"
+
 # ==================================================================
 # Placement of new and resized cells
 # ==================================================================
@@ -126,7 +138,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
         continue
     }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[lindex [dict get $cells_before $name] 0] eq [footprint $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
