@@ -165,12 +165,20 @@ repair: $(REPAIR_ODB)
 $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
 	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
 
+# A second attempt routes the nets again whose pins had no access point
+# in the first one (flow/repair.tcl)
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
-	  $(TIME) $(@D)/repair.time $(OPENROAD) -log $(@D)/repair.log flow/repair.tcl
+	rm -f $(@D)/no_access.nets
+	for attempt in 1 2; do \
+	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
+	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
+	  test -s $(@D)/no_access.nets || exit 1; \
+	done; \
+	exit 1
 
 # ==================================================================
 # SLVT recovery on the routed database

@@ -184,6 +184,86 @@ foreach net [$block getNets] {
     }
 }
 
+# The cells next to a changed one can lose the access points that their
+# routed pins had, and the detailed router then stops on them (DRT-1231)
+# once it rips one of their nets up. Their nets are routed again too,
+# clock nets apart.
+proc neighbour_cells {changed margin} {
+    set block  [ord::get_db_block]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set found {}
+    foreach name [dict keys $changed] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst isPlaced]} {
+            continue
+        }
+        # Within the margin in the cell's row, and overlapping in the rows
+        # above and below
+        set box [$inst getBBox]
+        foreach y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] \
+                extra [list $margin 0 0] {
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            set xlo [expr {[$box xMin] - $extra}]
+            set xhi [expr {[$box xMax] + $extra}]
+            foreach cell [dict get $rows $y] {
+                lassign $cell a b other
+                if {$b >= $xlo && $a <= $xhi && ![dict exists $changed $other]} {
+                    dict set found $other 1
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set neighbours [neighbour_cells $changed_cells [$block getDbUnitsPerMicron]]
+set dirty_names {}
+foreach net $dirty {
+    dict set dirty_names [$net getName] 1
+}
+set added 0
+dict for {name _} $neighbours {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+            || [dict exists $dirty_names [$net getName]]} {
+            continue
+        }
+        dict set dirty_names [$net getName] 1
+        lappend dirty $net
+        incr added
+    }
+}
+puts "repair: [dict size $neighbours] cells next to changed ones, $added of their nets added"
+
+# Nets whose pins had no access point in an earlier attempt
+set no_access_file $report_dir/no_access.nets
+if {[file exists $no_access_file]} {
+    set channel [open $no_access_file]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "repair: no net $name from $no_access_file"
+        }
+        if {![dict exists $dirty_names $name]} {
+            dict set dirty_names $name 1
+            lappend dirty $net
+        }
+        puts "repair: net $name routed again, its pin had no access point before"
+    }
+    close $channel
+}
+
 set destroyed 0
 foreach net $dirty {
     set wire [$net getWire]
@@ -211,11 +291,39 @@ puts "repair: $congested congested places after the incremental global route"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-detailed_route \
-    -droute_end_iter      $::env(DRT_END_ITERATION) \
-    -output_drc           $report_dir/drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose              1
+# On a pin without access point the router stops. The nets of such pins
+# go to a file, from which the next attempt (flow/backend.mk) routes them
+# again as well.
+if {[catch {
+    detailed_route \
+        -droute_end_iter      $::env(DRT_END_ITERATION) \
+        -output_drc           $report_dir/drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose              1
+} message]} {
+    set channel [open $::env(REPAIR_LOG)]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set nets {}
+    foreach {line pin} $pins {
+        # The log keeps the escapes of the database's names
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [file tail $pin]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    if {[llength $nets] > 0} {
+        set channel [open $no_access_file a]
+        puts $channel [join [lsort -unique $nets] "\n"]
+        close $channel
+        puts "repair: [llength $nets] nets with pins without access point written to $no_access_file"
+    }
+    error "repair: detailed route stopped: $message"
+}
 
 set markers 0
 if {[file exists $report_dir/drc.rpt]} {
