@@ -3,15 +3,15 @@ otc,bench_build_ops_per_cycle,4
 otc,bench_cycles,3959
 otc,bench_fetch_first_group_cycles,5
 otc,bench_fetch_groups_per_cycle,1
-otc,cell_area_um2,9594.05
+otc,cell_area_um2,9712.63
 otc,core_area_um2,45557.4
 otc,die_area_um2,47536.8
 otc,excepted_endpoints,32
 otc,exceptions,4
-otc,hold_slack_ns,-0.075814
+otc,hold_slack_ns,-0.002758
 otc,period_ns,1.111
-otc,power_mw,48.7483
-otc,setup_slack_ns,-0.129175
+otc,power_mw,48.7711
+otc,setup_slack_ns,-0.054786
 otc,synth_cells,55052
 otc,timed_endpoints,50002
-otc,wire_length_um,679764
+otc,wire_length_um,675863
