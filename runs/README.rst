@@ -33,6 +33,9 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 16   C, 55,489 cells  308.34 x 154.17  final      -60.5     -612.7     -114.5     0         0    26,719 (59%)  `route.rst`_
 17   C, 55,489 cells  308.34 x 154.17  global rt  -52.5     -356.7     -36.5      0              26,395 (58%)  `clock_vt.rst`_
 19   D, 55,070 cells  308.34 x 154.17  signoff    -129.2    -129.2     -75.8      0         0    26,655 (59%)  this table
+20   D, 55,070 cells  308.34 x 154.17  global rt  -97.9     -97.9      -2.8       0         0    not read      `routed_repair.rst`_
+20b  D, 55,070 cells  308.34 x 154.17  global rt  -108.5    not read   +1.9       0                            `routed_repair.rst`_
+21   D, 55,070 cells  308.34 x 154.17  signoff    -54.8     -54.8      -2.8       0         0    26,774 (59%)  `routed_repair.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -64,6 +67,18 @@ Run 18 was a set of global-route trials on run 17's clock tree (hold repair
 ahead of the reset path, slow clock leaves split), whose figures are quoted
 in ``signoff/pending`` and which has no record of its own.
 
+Run 20 (the flow up to detailed routing as in commit 76bb256, without the
+reset path script) left scan enable free in the flow's shift repairs and
+repaired slew on the global route with a 20% margin. Its hold column is at FF
+after the repair on the global route, and its DRC column is the detailed
+route's. Its routed repair stage was cut off in its detailed route when the
+machine was shut down. Run 20b was a global-route trial on run 20's netlist
+that split wide clock leaves, and was not routed. Run 21 repeated run 20 from
+an empty build folder, with the same figures up to detailed routing, and
+went on through the routed repair to the whole sign-off run. Its row gives
+sign-off's figures: setup at SS at the reset input, and hold at FF.
+All three are recorded in ``routed_repair.rst``.
+
 The floorplan check and the checks of the placement stage were each seen to
 fail on damaged inputs (``place_checks.rst``).
 
@@ -75,3 +90,4 @@ fail on damaged inputs (``place_checks.rst``).
 .. _cts_balance.rst: cts_balance.rst
 .. _route.rst: route.rst
 .. _clock_vt.rst: clock_vt.rst
+.. _routed_repair.rst: routed_repair.rst
