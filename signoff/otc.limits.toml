@@ -111,3 +111,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_build_ops_per_cycle"
 min    = 4.0
+
+# ------------------------------------------------------------------
+# outline fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# die 308.34 x 154.17 um, kept through the late change
+[[goal]]
+figure = "die_area_um2"
+max    = 47537
