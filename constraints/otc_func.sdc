@@ -73,7 +73,7 @@ set_input_delay  {*}$core_outside -min 0   $fetch_inputs
 set_output_delay {*}$core_outside -max 550 $fetch_outputs
 set_output_delay {*}$core_outside -min 0   $fetch_outputs
 
-# Reset, scan enable and chains 0 to 14, south edge
+# Scan enable and chains 0 to 14, south edge
 set_input_delay  {*}$core_outside -max 900 $core_south_inputs
 set_input_delay  {*}$core_outside -min 0   $core_south_inputs
 set_output_delay {*}$core_outside -max 900 $core_south_outputs
@@ -91,7 +91,7 @@ set_input_delay  {*}$axi_outside -min 0   $axi_inputs
 set_output_delay {*}$axi_outside -max 900 $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
-# Reset and chain 15, south edge
+# Both resets and chain 15, south edge
 set_input_delay  {*}$axi_outside -max 900 $axi_south_inputs
 set_input_delay  {*}$axi_outside -min 0   $axi_south_inputs
 set_output_delay {*}$axi_outside -max 900 $axi_south_outputs

@@ -14,14 +14,14 @@ set retire_outputs [get_ports retire_ready]
 set fetch_inputs  [get_ports {fetch_req_valid fetch_req_pc[*]}]
 set fetch_outputs [get_ports {fetch_req_ready fetch_rsp_*}]
 
-# Reset, scan enable and chains 0 to 14, south edge
+# Scan enable and chains 0 to 14, south edge
 set core_chain_inputs  {}
 set core_chain_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chain_inputs  "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
-set core_south_inputs  [get_ports [concat core_rst_n scan_en $core_chain_inputs]]
+set core_south_inputs  [get_ports [concat scan_en $core_chain_inputs]]
 set core_south_outputs [get_ports $core_chain_outputs]
 
 # ==================================================================
@@ -35,6 +35,8 @@ set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
                             s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
-# Reset and chain 15, which holds the axi_clk flops, south edge
-set axi_south_inputs  [get_ports {axi_rst_n scan_in[15]}]
+# Both resets and chain 15, which holds the axi_clk flops, south edge.
+# The SoC changes either reset only after a rising edge of axi_clk, and
+# the core reset's pin register is an axi_clk flop.
+set axi_south_inputs  [get_ports {core_rst_n axi_rst_n scan_in[15]}]
 set axi_south_outputs [get_ports {scan_out[15]}]

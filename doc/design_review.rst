@@ -11,8 +11,10 @@ area, pin and timing budgets were recomputed along the way. A later review of
 the trace start, recording and invalidation rules added rows R16 to R19. Every
 finding up to R19 was found by reading and working the case by hand. Row R20
 came from the sign-off run of the routed frozen RTL (run 16 of the run
-records), and changes the clock plan. The fixes are part of Ozamiz-TC
-specification and Ozamiz-TC interface.
+records), and changes the clock plan. Row R22 came from the sign-off run of
+run 21 and moves the core reset's pin register to ``axi_clk``. That change was
+reviewed in the same way before its RTL was written, which gave row R21. The
+fixes are part of Ozamiz-TC specification and Ozamiz-TC interface.
 
 2. Findings
 ===========
@@ -146,4 +148,31 @@ figures are kept in runs/. Serious findings each have a named test or run.
 |     | setup and hold in the functional mode.       |           | scan ports are timed in shift alone. The |                                  |
 |     | Fetch response registers lie 118 ps after    |           | reset input stays open (section 12.3 of  |                                  |
 |     | the mean, against 55 ps.                     |           | the specification).                      |                                  |
++-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+
+| R21 | The SoC changes ``core_rst_n`` just after an | minor     | The specification gives the latency from | +test=core_reset and             |
+|     | ``axi_clk`` edge. With the pin register on   |           | the sampling edge and from the change of | +test=axi_reset                  |
+|     | ``axi_clk`` the readies fall two             |           | the pin. The interface specification     | (tests/cases/resets.*.hex), with |
+|     | ``core_clk`` cycles later than before,       |           | lists ``core_rst_n`` on ``axi_clk``,     | both resets driven only after    |
+|     | counted from the change of the pin, but the  |           | counts every reset row from the          | ``axi_clk`` edges and every row  |
+|     | interface specification still counted its    |           | ``axi_clk`` edge that samples the pin    | of the reset tables checked from |
+|     | reset tables from the first edge of the      |           | and gives both stages (section 7). The   | the sampling edge                |
+|     | pin's own clock, put both stages in the      |           | integration notes require both resets to |                                  |
+|     | pin's domain and listed ``core_rst_n`` on    |           | change only after a rising edge of       |                                  |
+|     | ``core_clk``. An integrator following it     |           | ``axi_clk`` and to stay asserted for at  |                                  |
+|     | could launch the reset after a ``core_clk``  |           | least two ``axi_clk`` cycles.            |                                  |
+|     | edge between ``axi_clk`` edges, with 211 ps  |           |                                          |                                  |
+|     | to the next ``axi_clk`` edge, which sign-off |           |                                          |                                  |
+|     | does not time.                               |           |                                          |                                  |
++-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+
+| R22 | The sign-off run of the routed frozen RTL    | serious   | The SoC launches both resets on          | +test=core_reset and             |
+|     | (run 21 of the run records) misses setup at  |           | ``axi_clk`` edges and both are timed     | +test=axi_reset                  |
+|     | SS by 54.8 ps from ``core_rst_n`` to its     |           | against ``axi_clk``. The pin register of | (tests/cases/resets.*.hex), and  |
+|     | ``core_clk`` pin register. The 900 ps budget |           | ``core_rst_n`` is an ungated ``axi_clk`` | the sign-off timing run of the   |
+|     | leaves 211 ps of the cycle, the 5% derates   |           | flop on chain 15, followed by one        | changed RTL, setup at SS and     |
+|     | on both clock paths take about 46 ps, and    |           | ``core_clk`` register (a single-cycle    | hold at FF on both reset inputs  |
+|     | hold at FF with a minimum input delay of 0   |           | crossing) and the existing copies per    | and on the crossing              |
+|     | needs more delay than setup allows. Runs 16  |           | unit. The core domain keeps its own      |                                  |
+|     | to 19 and 21 tried an RVT and an SLVT tree,  |           | reset.                                   |                                  |
+|     | hold repair first and SLVT swaps on the      |           |                                          |                                  |
+|     | path.                                        |           |                                          |                                  |
 +-----+----------------------------------------------+-----------+------------------------------------------+----------------------------------+

@@ -43,23 +43,32 @@ mode ``scan_en`` must be held at 0.
 3. Resets
 =========
 
-``core_rst_n`` and ``axi_rst_n`` are synchronous and active low, each in the
-domain of its clock. Each must meet the 900 ps input budget against its own
-clock, and must not be driven asynchronously. The block registers each reset
-at the pin, so it takes effect two edges after it is first sampled.
+``core_rst_n`` and ``axi_rst_n`` are synchronous and active low. The SoC's
+reset controller must launch both on rising edges of ``axi_clk``, so that each
+pin changes only after a rising edge of ``axi_clk``, and both must meet the
+900 ps input budget against ``axi_clk``. Neither may be driven
+asynchronously. Each must stay asserted for at least two ``axi_clk`` cycles.
+Both pins are registered by ``axi_clk`` flops, and ``core_rst_n`` then takes
+one more ``core_clk`` register into the core domain. A core reset therefore
+reaches the core logic two ``core_clk`` edges after the ``axi_clk`` edge that
+samples the pin, and an AXI reset reaches the AXI logic one ``axi_clk`` edge
+after it.
+
+A ``core_rst_n`` launched after a ``core_clk`` edge that is not an ``axi_clk``
+edge leaves only 211 ps to the next ``axi_clk`` edge, which the block's
+sign-off does not see, because it times the pin from ``axi_clk`` edges alone.
 
 The two resets can be asserted and released in any order, together or alone,
-at any time. The rules that follow from them at chip level are listed below.
+after any rising edge of ``axi_clk``. The rules that follow from them at chip level are listed below.
 
 1. The front end's fetch state must be reset by ``core_rst_n``, because a
    core reset ends any fetch stream without its last group.
 2. The AXI master must be reset by ``axi_rst_n``, because a transaction in
    flight at the reset gets no response.
 3. The retire unit must wait on ``retire_ready``. It is low through a core
-   reset and for the 256-cycle profiler clear after it, about 258 cycles after
-   the pin is released.
-4. Each reset should be held low for at least 4 cycles of its clock.
-5. After an AXI reset, building and profiling stay off until software writes
+   reset and for the 256-cycle profiler clear after it, up to ``core_clk``
+   edge 258 counted from the ``axi_clk`` edge that samples the release.
+4. After an AXI reset, building and profiling stay off until software writes
    CONTROL.
 
 What each reset alone does, and the first cycle in which each port accepts a

@@ -24,8 +24,8 @@ Name              Direction  Width  Clock       Description
 ``core_clk``      in         1      own         900 MHz clock of the retire and fetch ports
 ``axi_clk``       in         1      own         450 MHz clock of the AXI4-Lite port, divided
                                                 from ``core_clk`` and in phase with it
-``core_rst_n``    in         1      core_clk    synchronous reset of the core domain,
-                                                active low
+``core_rst_n``    in         1      axi_clk     synchronous reset of the core domain,
+                                                active low (section 7.1)
 ``axi_rst_n``     in         1      axi_clk     synchronous reset of the AXI domain,
                                                 active low
 ``scan_en``       in         1      both        scan shift enable, 0 in functional mode
@@ -287,36 +287,64 @@ signals its event follows the action and is not specified more closely.
 7.1 Reset timing
 ----------------
 
-Each reset pin is registered at the pin and fanned out through a second
-register stage, both in the pin's own domain. In the tables below, edge 0 is
-the first edge of the domain's clock that samples the pin at the new level.
+Both resets are timed against ``axi_clk`` at the pins. Each pin must change
+only after a rising edge of ``axi_clk``, and each reset must stay asserted for
+at least two ``axi_clk`` cycles. Each pin is sampled by an ``axi_clk``
+register. ``axi_rst_n`` then passes one more ``axi_clk`` stage, with one flop
+per unit, to the AXI logic. ``core_rst_n`` passes one ``core_clk`` register,
+which takes it into the core domain, and then one ``core_clk`` stage, with one
+flop per unit, to the core logic. The core domain keeps its own reset, apart
+from the AXI domain.
 
-After power-up every output is undefined until a reset has reached the logic,
-which is after edge 1 of a reset that is asserted from the start. Both resets
-must therefore be held low for at least two edges of their clocks before any
-port is used.
+In the tables below, edge 0 is the ``axi_clk`` rising edge that first samples
+the pin at its new level. Because the clocks are in phase, edge 0 is also a
+``core_clk`` edge, and the rows of the core reset count ``core_clk`` edges
+from it. The stages are given in the following table, with the edge after
+which each holds the new level.
+
+==============  ==================  ==========  ====================
+Reset           Stage               Clock       New level after
+==============  ==================  ==========  ====================
+``core_rst_n``  pin register        axi_clk     edge 0
+``core_rst_n``  core domain entry   core_clk    ``core_clk`` edge 1
+``core_rst_n``  unit copies         core_clk    ``core_clk`` edge 2
+``axi_rst_n``   pin register        axi_clk     edge 0
+``axi_rst_n``   unit copies         axi_clk     ``axi_clk`` edge 1
+==============  ==================  ==========  ====================
+
+The core logic is therefore reset from ``core_clk`` edge 2 and the AXI logic
+from ``axi_clk`` edge 1. The pin changes after the ``axi_clk`` edge before
+edge 0, so the core logic takes the new level at the fourth ``core_clk`` edge
+after the change.
+
+After power-up every output is undefined until a reset has reached the logic.
+For resets that are asserted from the start, that is after ``core_clk`` edge 2
+and ``axi_clk`` edge 1 counted from the first ``axi_clk`` edge. Both resets
+must therefore be held low for at least two ``axi_clk`` cycles before any port
+is used.
 
 7.2 Core reset alone
 --------------------
 
 The following table gives what the ports do around a ``core_rst_n`` reset.
-Edges are ``core_clk`` edges.
+Edges are ``core_clk`` edges, counted from the ``axi_clk`` edge that samples
+the pin (edge 0).
 
 ===============================================  ==============================================
 Point                                            Port behaviour
 ===============================================  ==============================================
-edge 1 after the pin is sampled low              ``retire_ready`` and ``fetch_req_ready`` low,
+edge 2 after the pin is sampled low              ``retire_ready`` and ``fetch_req_ready`` low,
                                                  and a retire group or request that transfers
-                                                 at edge 0 or 1 is discarded
-edge 2 after the pin is sampled low              every ``fetch_rsp_*`` output 0, and a stream
+                                                 at edge 0, 1 or 2 is discarded
+edge 3 after the pin is sampled low              every ``fetch_rsp_*`` output 0, and a stream
                                                  in progress ends without its last group
 while the pin is low                             both readies low, no fetch response
-edge 1 after the pin is sampled high             internal reset released, profiler clear
+edge 2 after the pin is sampled high             internal reset released, profiler clear
                                                  starts
-edges 2 to 257                                   the clear writes one counter row per edge,
+edges 3 to 258                                   the clear writes one counter row per edge,
                                                  both readies low
-edge 257                                         ``retire_ready`` and ``fetch_req_ready`` high
-edge 258                                         first transfer accepted, and handled as in
+edge 258                                         ``retire_ready`` and ``fetch_req_ready`` high
+edge 259                                         first transfer accepted, and handled as in
                                                  normal operation
 ===============================================  ==============================================
 
@@ -417,15 +445,15 @@ the case names the AXI port.
 | counter clear and increment in one       | The clear wins, and the events of that ``axi_clk`` cycle are |
 | ``axi_clk`` cycle                        | lost.                                                        |
 +------------------------------------------+--------------------------------------------------------------+
-| first cycle after a core reset           | A retire group or fetch request that transfers at edge 258   |
+| first cycle after a core reset           | A retire group or fetch request that transfers at edge 259   |
 |                                          | (section 7.2) is handled normally. The request misses.       |
 +------------------------------------------+--------------------------------------------------------------+
 | first cycle after an AXI reset           | A transfer at edge 2 (section 7.3) is handled normally on    |
 |                                          | the reset values.                                            |
 +------------------------------------------+--------------------------------------------------------------+
-| core reset during a fetch stream         | The stream ends within two edges (section 7.2) without a     |
-|                                          | last group. The front end is reset by the same reset. The    |
-|                                          | first request after the clear is handled normally.           |
+| core reset during a fetch stream         | The stream ends by edge 3 (section 7.2) without a last       |
+|                                          | group. The front end is reset by the same reset. The first   |
+|                                          | request after the clear is handled normally.                 |
 +------------------------------------------+--------------------------------------------------------------+
 | core reset or AXI reset during a build   | The trace is abandoned and no index entry is written.        |
 +------------------------------------------+--------------------------------------------------------------+

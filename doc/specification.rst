@@ -534,10 +534,34 @@ and 10% on the SRAMs, whose views are typical only. Hold also closes at FF.
 8.2 Reset pipeline
 ------------------
 
-Each domain has its own synchronous reset, active low at its pin. The pin is
-registered by a flop placed at the pin, and a second stage of one flop per
-unit fans it out. The internal reset is therefore asserted two edges after the
-pin is first sampled low and released two edges after it is first sampled high.
+Each domain has its own synchronous reset, active low at its pin. The SoC
+launches both resets on rising edges of ``axi_clk``, and both are timed
+against ``axi_clk`` at the boundary. Each pin is registered by an ``axi_clk``
+flop placed at the pin, which is never gated. The stages that follow are given
+in the following table.
+
+==============  ============================================  ===============================
+Reset           Stages after the pin register                 Internal reset after edge 0
+==============  ============================================  ===============================
+``axi_rst_n``   one ``axi_clk`` flop per unit                 ``axi_clk`` edge 1
+``core_rst_n``  one ``core_clk`` flop, then one ``core_clk``  ``core_clk`` edge 2
+                flop per unit
+==============  ============================================  ===============================
+
+Edge 0 is the ``axi_clk`` edge that first samples the pin at its new level,
+and it is also a ``core_clk`` edge. The ``core_clk`` flop behind the core
+reset's pin register is a synchronous crossing in phase, timed as a single
+``core_clk`` cycle like every other crossing (section 8.1). The core domain
+keeps its own reset and its own behaviour (section 8.3).
+
+The crossing adds one ``core_clk`` cycle to the core reset's latency compared
+with a pin register on ``core_clk``, counted from edge 0. Counted from the
+change of the pin, the core logic sees the reset up to two cycles later,
+because a ``core_clk`` pin register would also have sampled the pin at the
+odd ``core_clk`` edge before edge 0. The pin register moved to ``axi_clk``
+because the 900 ps input budget leaves 211 ps of a ``core_clk`` cycle, and the
+sign-off run of the frozen RTL missed setup at SS on it by 54.8 ps (run 21 of
+the run records). Against ``axi_clk`` the same budget leaves 1,322 ps.
 
 All control registers of a domain are reset by that domain's reset. Datapath
 registers whose content is qualified by a reset valid bit have no reset.
@@ -612,8 +636,9 @@ Approaches, section Clock Gating (CG granularity and CG challenges).
 ========
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
-``scan_en``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14 hold the
-``core_clk`` flops, so no chain crosses a domain. The scan ports are in the RTL
+``scan_en``. Chain 15 holds the ``axi_clk`` flops, the pin registers of both
+resets among them, and chains 0 to 14 hold the ``core_clk`` flops, so no chain
+crosses a domain. The scan ports are in the RTL
 from the start, with ``scan_out`` tied low and ``scan_in`` unread. Scan flops
 are swapped in and stitched after placement, and ``scan_en`` is held at 0 in
 the functional mode. In ``shift`` both clocks run at 10 ns, and every port has
@@ -819,7 +844,11 @@ delay. The SRAM clock-to-output is 218 ps in its typical-only Liberty view.
 | fetch response output: register at the pins, 550   | 650 ps     | about 430 ps |
 | ps outside                                         |            |              |
 +----------------------------------------------------+------------+--------------+
-| reset input: 900 ps outside, pin register          | 1,000 ps   | about 80 ps  |
+| reset input: 900 ps outside, pin register on       | 1,000 ps   | about        |
+| ``axi_clk`` (2,222 ps)                             |            | 1,190 ps     |
++----------------------------------------------------+------------+--------------+
+| core reset crossing: ``axi_clk`` pin register to   | 100 ps     | about 980 ps |
+| the ``core_clk`` register beside it                |            |              |
 +----------------------------------------------------+------------+--------------+
 | ``core_clk`` to ``axi_clk``: event registers to    | 300 ps     | about 780 ps |
 | counter low bits                                   |            |              |
@@ -835,18 +864,20 @@ delay. The SRAM clock-to-output is 218 ps in its typical-only Liberty view.
 | outside)                                           | available  | north pins   |
 +----------------------------------------------------+------------+--------------+
 
-The AXI ports have 900 ps outside against 2,222 ps, which leaves more than
-1,100 ps inside. The reset input leaves the least margin, so its first flop
-sits at the pin. The estimates above leave out the derates on the clock paths,
-which take about a tenth of the insertion delay from each port path (section
-11.5). For the reset input that is about 50 ps, and its hold at FF then needs
-more input delay than its setup at SS allows (run records, clock tree in
-SLVT).
+The AXI ports and both resets have 900 ps outside against 2,222 ps, which
+leaves more than 1,100 ps inside. The estimates above leave out the derates on
+the clock paths, which take about a tenth of the insertion delay from each
+port path (section 11.5). In the frozen RTL the core reset's pin register was
+on ``core_clk``, where those derates took about 50 ps of the 211 ps left by
+its budget, and its hold at FF needed more input delay than its setup at SS
+allowed (run records, clock tree in SLVT). Its pin register is therefore an
+``axi_clk`` flop (section 8.2). The pin registers of both resets sit at their
+pins, like the other port registers.
 
 The placement of the frozen RTL (run 4 of the run records) leaves 40.0 ps on
 its worst path at SS with ideal clocks, from the profiler's lookup register
-through the set hash to the index valid-bit select. The core reset input has
-101.5 ps. The fetch response registers are not among the 500 worst endpoints,
+through the set hash to the index valid-bit select. The core reset input,
+then registered on ``core_clk``, has 101.5 ps. The fetch response registers are not among the 500 worst endpoints,
 so their slack is above 236 ps.
 
 12.4 IR budget

@@ -148,12 +148,19 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 # and the later stages only, so that a change here keeps the route.
 REPAIR_SLEW_MARGIN := 10
 
+# Hold margin in ps of the routed repair. The reroute of the changed nets
+# moves hold slack at FF (run 21 took 7.8 ps back from a 5 ps margin).
+REPAIR_HOLD_MARGIN := 12
+
+# Buffer for the routed nets over their slew limit (flow/slew_buffers.tcl)
+SLEW_BUFFER_CELL := BUFx6f_ASAP7_75t_R
+
 # Input ports whose paths to their first register turn SLVT while setup
 # at SS misses, as long as hold at FF keeps this many ps (flow/port_vt.tcl)
 SLVT_PORTS           := core_rst_n axi_rst_n
 SLVT_PORT_HOLD_FLOOR := 1
 
-REPAIR_ENV  := REPAIR_SLEW_MARGIN SLVT_PORTS SLVT_PORT_HOLD_FLOOR RCX_RULES
+REPAIR_ENV  := REPAIR_SLEW_MARGIN REPAIR_HOLD_MARGIN SLEW_BUFFER_CELL SLVT_PORTS SLVT_PORT_HOLD_FLOOR RCX_RULES
 export $(REPAIR_ENV)
 REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
 
@@ -163,16 +170,17 @@ REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 repair: $(REPAIR_ODB)
 
 $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/cut_rc.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
 
-# A second attempt routes the nets again whose pins had no access point
-# in the first one (flow/repair.tcl)
+# A later attempt routes the nets again whose pins had no access point
+# in an earlier one, and the nets of the changed cells' neighbours
+# (flow/repair.tcl)
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	rm -f $(@D)/no_access.nets
-	for attempt in 1 2; do \
+	for attempt in 1 2 3; do \
 	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
 	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
@@ -199,7 +207,7 @@ RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 recover: $(RECOVER_ODB)
 
 $(RECOVER_DIR)/recover.stamp: $(REPAIR_ODB) FORCE
-	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/recover.tcl -- $(RECOVER_KEYS)
+	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/cut_rc.tcl flow/recover.tcl -- $(RECOVER_KEYS)
 
 $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	mkdir -p $(@D)
@@ -222,7 +230,7 @@ ROUTE_PICTURE := runs/route.png
 final: $(FINAL_ODB)
 
 $(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/cut_rc.tcl flow/final.tcl -- $(RECOVER_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)

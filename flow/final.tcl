@@ -97,6 +97,7 @@ write_db      $::env(OUTPUT_ODB)
 write_def     $::env(OUTPUT_DEF)
 write_verilog $::env(OUTPUT_NETLIST)
 
+source flow/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT_SPEF)
@@ -109,6 +110,10 @@ write_spef $::env(OUTPUT_SPEF)
 # so that the fast corner does not keep the estimate
 read_spef -corner slow $::env(OUTPUT_SPEF)
 read_spef -corner fast $::env(OUTPUT_SPEF)
+
+# The port budgets' reference registers are chosen again on the
+# extracted tree, as sign-off chooses them
+read_sdc $::env(FUNC_SDC)
 
 foreach scene {slow fast} {
     set corner [sta::find_scene $scene]

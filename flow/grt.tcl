@@ -229,6 +229,12 @@ proc report_clock_slew {label} {
 # ==================================================================
 
 estimate_parasitics -global_routing
+
+# The port budgets' reference registers are chosen again on the routed
+# estimate. Read before any parasitics, the constraints take the
+# register nearest the mean of a tree without wires, which put run 21's
+# reset input budget 42 ps later than sign-off's.
+read_sdc $::env(FUNC_SDC)
 report_corners "routed"
 
 # Repair only on a route without overflow, whose parasitics mean

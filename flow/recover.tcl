@@ -16,9 +16,6 @@ foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
 
 read_db $::env(INPUT_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
 set block [ord::get_db_block]
 
 set routed 0
@@ -45,6 +42,7 @@ proc report_corners {label} {
 
 # The kit has one set of extraction rules, read for both corners
 proc extract_both {spef} {
+    source flow/cut_rc.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
@@ -54,6 +52,11 @@ proc extract_both {spef} {
 
 read_spef -corner slow $::env(ROUTED_SPEF)
 read_spef -corner fast $::env(ROUTED_SPEF)
+
+# The port budgets' reference registers are chosen on the extracted
+# tree, as sign-off chooses them, so the constraints come after it
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 report_corners "routed"
 
 # ==================================================================

@@ -16,9 +16,6 @@ foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
 
 read_db $::env(INPUT_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block      [ord::get_db_block]
@@ -31,6 +28,11 @@ if {![grt::have_routes]} {
 # The parasitics come from a session of their own (extract.tcl)
 read_spef -corner slow $::env(ROUTED_SPEF)
 read_spef -corner fast $::env(ROUTED_SPEF)
+
+# The port budgets' reference registers are chosen on the extracted
+# tree, as sign-off chooses them, so the constraints come after it
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # Scan enable stays free, as at the clock tree
 proc read_shift_sdc {} {
@@ -111,13 +113,16 @@ global_route -start_incremental
 
 # Slew and load on the extracted wires of the far bank pairs
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+source flow/slew_buffers.tcl
+set slew_buffers [buffer_slow_nets $::env(SLEW_BUFFER_CELL)]
+puts "repair: $slew_buffers slew buffers"
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners "func repaired"
 
 read_shift_sdc
 report_corners "shift"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_corners "shift repaired"
 read_sdc $::env(FUNC_SDC)
 
@@ -186,8 +191,9 @@ foreach net [$block getNets] {
 
 # The cells next to a changed one can lose the access points that their
 # routed pins had, and the detailed router then stops on them (DRT-1231)
-# once it rips one of their nets up. Their nets are routed again too,
-# clock nets apart.
+# once it rips one of their nets up. Only after such a stop are their
+# nets routed again too, clock nets apart, since every rerouted net
+# moves hold slack (run 21 rerouted 5,963 nets and lost 7.8 ps at FF).
 proc neighbour_cells {changed margin} {
     set block  [ord::get_db_block]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -226,7 +232,11 @@ proc neighbour_cells {changed margin} {
     return $found
 }
 
-set neighbours [neighbour_cells $changed_cells [$block getDbUnitsPerMicron]]
+set no_access_file $report_dir/no_access.nets
+set neighbours {}
+if {[file exists $no_access_file]} {
+    set neighbours [neighbour_cells $changed_cells [$block getDbUnitsPerMicron]]
+}
 set dirty_names {}
 foreach net $dirty {
     dict set dirty_names [$net getName] 1
@@ -247,7 +257,6 @@ dict for {name _} $neighbours {
 puts "repair: [dict size $neighbours] cells next to changed ones, $added of their nets added"
 
 # Nets whose pins had no access point in an earlier attempt
-set no_access_file $report_dir/no_access.nets
 if {[file exists $no_access_file]} {
     set channel [open $no_access_file]
     foreach name [split [string trim [read $channel]] "\n"] {

@@ -219,8 +219,13 @@ orders[AXI_CHAIN] = u_order(domains[AXI_CLOCK])
 for index, order in orders.items():
     if not order:
         fail(f"chain {index} is empty")
+    # Chain 15 holds both reset pin registers, which can sit side by
+    # side at the end, so the last other flop is moved there
     if order[-1].getName() in first_stages:
-        order[-2], order[-1] = order[-1], order[-2]
+        others = [k for k, inst in enumerate(order) if inst.getName() not in first_stages]
+        if not others:
+            fail(f"chain {index} holds only reset pin registers")
+        order.append(order.pop(others[-1]))
 
 # ==================================================================
 # Stitch

@@ -69,16 +69,18 @@ module otc
   logic [CORE_RESETS-1:0] core_rst;
   logic [AXI_RESETS-1:0]  axi_rst;
 
-  otc_reset_pipe #(.COPIES(CORE_RESETS)) u_core_reset (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .rst   (core_rst)
+  otc_reset_pipe #(.COPIES(CORE_RESETS), .CROSSING(1'b1)) u_core_reset (
+    .pin_clk (axi_clk),
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .rst     (core_rst)
   );
 
   otc_reset_pipe #(.COPIES(AXI_RESETS)) u_axi_reset (
-    .clk   (axi_clk),
-    .rst_n (axi_rst_n),
-    .rst   (axi_rst)
+    .pin_clk (axi_clk),
+    .clk     (axi_clk),
+    .rst_n   (axi_rst_n),
+    .rst     (axi_rst)
   );
 
   // ==========================================================================
