@@ -170,7 +170,7 @@ REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 repair: $(REPAIR_ODB)
 
 $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/cut_rc.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
 
 # A later attempt routes the nets again whose pins had no access point
 # in an earlier one, and the nets of the changed cells' neighbours
@@ -207,7 +207,7 @@ RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 recover: $(RECOVER_ODB)
 
 $(RECOVER_DIR)/recover.stamp: $(REPAIR_ODB) FORCE
-	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/cut_rc.tcl flow/recover.tcl -- $(RECOVER_KEYS)
+	@scripts/stamp.sh $@ $(REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/recover.tcl -- $(RECOVER_KEYS)
 
 $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	mkdir -p $(@D)
@@ -230,7 +230,7 @@ ROUTE_PICTURE := runs/route.png
 final: $(FINAL_ODB)
 
 $(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/cut_rc.tcl flow/final.tcl -- $(RECOVER_KEYS)
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)

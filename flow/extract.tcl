@@ -7,7 +7,6 @@
 # and M3. A stage that writes its database reads the parasitics from this
 # session of its own.
 read_db $::env(INPUT_ODB)
-source flow/cut_rc.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

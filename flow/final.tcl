@@ -97,7 +97,6 @@ write_db      $::env(OUTPUT_ODB)
 write_def     $::env(OUTPUT_DEF)
 write_verilog $::env(OUTPUT_NETLIST)
 
-source flow/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT_SPEF)

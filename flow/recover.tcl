@@ -42,7 +42,6 @@ proc report_corners {label} {
 
 # The kit has one set of extraction rules, read for both corners
 proc extract_both {spef} {
-    source flow/cut_rc.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
