@@ -83,34 +83,53 @@ at the block's port registers. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF. Minimum input and output
 delays are 0.
 
-====================================  =====  =====  ============  =============  ==============
-Interface                             Edge   Pins   Input delay   Output delay   Clock
-====================================  =====  =====  ============  =============  ==============
-``retire_*``                          west   457    500 ps        500 ps         ``core_clk``
-``fetch_req_*``, ``fetch_rsp_*``      north  379    450 ps        550 ps         ``core_clk``
-``s_axi_*``                           south  112    900 ps        900 ps         ``axi_clk``
-clocks, resets, ``scan_*``            south  37     900 ps        900 ps         own clock
-every port in scan shift              all    985    900 ps        900 ps         10 ns
-====================================  =====  =====  ============  =============  ==============
+=========================================  =====  =====  ===========  ============  ============
+Interface                                  Edge   Pins   Input delay  Output delay  Clock
+=========================================  =====  =====  ===========  ============  ============
+``retire_*``                               west   457    500 ps       500 ps        ``core_clk``
+``fetch_req_*``, ``fetch_rsp_*``           north  379    450 ps       550 ps        ``core_clk``
+``s_axi_*``                                south  112    900 ps       900 ps        ``axi_clk``
+``scan_en``, scan chains 0 to 14           south  31     900 ps       900 ps        ``core_clk``
+``core_rst_n``, ``axi_rst_n``, chain 15    south  4      900 ps       900 ps        ``axi_clk``
+``core_clk``, ``axi_clk``                  south  2      none         none          clock
+every port in scan shift                   all    985    900 ps       900 ps        own, 10 ns
+=========================================  =====  =====  ===========  ============  ============
 
 The fetch response has the larger output delay because it crosses the front
-end's decode in the same cycle. The block's own clock insertion delay is
-recorded in the run records with each routed database.
+end's decode in the same cycle. In the functional mode ``scan_en`` is held at
+0, and the scan inputs and outputs are false paths. The handed-off
+constraints give every delay against the clock pin of one register of the
+block, which stands for the mean arrival, so they apply to the block's own
+netlist as delivered.
 
 5. Pins
 =======
 
-Signal pins are on M4 along the west edge, spread evenly over its whole
-length, and on M5 along the north and south edges, four routing tracks apart.
-The east edge has no pins. The pin
-order is written by ``flow/place_pins.py`` and is kept from freeze through the
-late change. It runs as in the following table.
+Signal pins are on M4 along the west edge and on M5 along the north and south
+edges, each 0.2 um deep from the outline. The east edge has no pins. The pin
+order is written in ``flow/pin_order.py`` and placed by ``flow/place_pins.py``.
+It is frozen with the outline and is the same for ``otc`` and ``otc_eco``. The
+following table gives each edge as read from the LEF view of run 21.
+
+=====  =====  =====  =========================  =================
+Edge   Pins   Layer  Span                       Pitch
+=====  =====  =====  =========================  =================
+west   457    M4     y = 2.172 to 151.980 um    0.288 to 0.336 um
+north  379    M5     x = 148.620 to 221.196 um  0.192 um
+south  149    M5     x = 200.748 to 229.164 um  0.192 um
+=====  =====  =====  =========================  =================
+
+The west pins are spread over the whole height of the core. The north pins are
+centred between the back of bank 3 and the back of the index SRAMs, over the
+fetch channel, and the south pins are centred at 70% of the core width. The
+order runs as in the following table.
 
 =====  ==================  ======================================================
 Edge   Direction of order  Order
 =====  ==================  ======================================================
-west   south to north      retire slot 0 (uop, PC, taken), slot 1, the handshake
-                           and count, slot 2, slot 3
+west   south to north      retire slot 0 (uop, PC, taken), slot 1,
+                           ``retire_valid``, ``retire_ready``,
+                           ``retire_count``, slot 2, slot 3
 north  west to east        ``fetch_rsp_uop``, ``fetch_rsp_exit``, valid, hit,
                            last, ``fetch_rsp_path``, then ``fetch_req_ready``,
                            ``fetch_req_valid``, ``fetch_req_pc``
@@ -120,31 +139,86 @@ south  west to east        ``scan_in``, ``scan_en``, ``core_rst_n``,
                            read data, ``scan_out``
 =====  ==================  ======================================================
 
-Buses run from bit 0 upward in the direction of the order. The north pins are
-centred over the fetch channel and the index SRAMs, and the south pins are
-centred at 70% of the core width. The LEF view gives the exact positions.
+Buses run from bit 0 upward in the direction of the order. Retire slot *s*
+holds ``retire_uop[64s+63:64s]``, ``retire_pc[48s+47:48s]`` and
+``retire_taken[s]``. Each AXI channel runs valid, ready, then its address,
+data and response fields.
 
 6. Hand-off views
 =================
 
-``make handoff`` writes the views of the frozen design into
-``build/otc/handoff/``, and ``make handoff-eco`` writes those of the late
-change into ``build/otc_eco/handoff/``, with the same file names. The views are
-listed in the following table.
+``make views`` writes the views of the frozen design from its final database
+into ``build/otc/views/``, and ``make eco-views`` writes those of the late
+change into ``build/otc_eco/views/``. Both sets come from the same rules
+(``flow/views.mk``) and have the same file names, so the second replaces the
+first. Every view file is named in the following table.
 
-=======================  ==================================================================
-File                     Content
-=======================  ==================================================================
-``otc.gds``              layout, with the SRAMs as references only (section 8)
-``otc.lef``              abstract: outline, signal pins, M9 supply pins, obstructions
-``otc_ss.lib``           timing model at SS, 0.63 V, 100 C
-``otc_tt.lib``           timing model at TT, 0.70 V, 25 C
-``otc_ff.lib``           timing model at FF, 0.77 V, 0 C
-``otc.v``                final netlist, with scan inserted
-``otc.spef``             parasitics extracted from the routed database
-``otc_func.sdc``         functional constraints
-``otc_shift.sdc``        scan shift constraints
-=======================  ==================================================================
+======================  =================================  =====================================
+View                    ``otc`` (frozen design)            ``otc_eco`` (late change)
+======================  =================================  =====================================
+layout                  ``build/otc/views/otc.gds``        ``build/otc_eco/views/otc.gds``
+abstract                ``build/otc/views/otc.lef``        ``build/otc_eco/views/otc.lef``
+timing model at SS      ``build/otc/views/otc_SS.lib``     ``build/otc_eco/views/otc_SS.lib``
+timing model at TT      ``build/otc/views/otc_TT.lib``     ``build/otc_eco/views/otc_TT.lib``
+timing model at FF      ``build/otc/views/otc_FF.lib``     ``build/otc_eco/views/otc_FF.lib``
+netlist                 ``build/otc/views/otc.v``          ``build/otc_eco/views/otc.v``
+parasitics              ``build/otc/views/otc.spef``       ``build/otc_eco/views/otc.spef``
+functional constraints  ``build/otc/views/otc_func.sdc``   ``build/otc_eco/views/otc_func.sdc``
+scan shift constraints  ``build/otc/views/otc_shift.sdc``  ``build/otc_eco/views/otc_shift.sdc``
+======================  =================================  =====================================
+
+The layout holds the kit's cell layouts, with the SRAMs as references only
+(section 9). The netlist is flat, with scan inserted, and includes the fill
+and tap cells, which have no Liberty and link as black boxes in a timing
+tool. The parasitics are extracted from the final database with the kit's one
+set of rules, which serves every corner. The constraints are written after the
+clock tree, with propagated clocks, and need none of the project's scripts.
+
+The timing models are written by OpenSTA from the final database with its
+parasitics and the functional constraints, one corner a session with that
+corner's cell libraries alone. Their arcs start at the block's pins, without
+the driving cells that the constraints assume outside. They hold setup and
+hold arcs at the inputs and clock-to-output arcs at the outputs, each against
+``core_clk`` or ``axi_clk``, and the insertion delay of each clock pin. The
+following table gives their corners.
+
+==================  =======  =======  ===========
+File                Process  Supply   Temperature
+==================  =======  =======  ===========
+``otc_SS.lib``      SS       0.63 V   100 C
+``otc_TT.lib``      TT       0.70 V   25 C
+``otc_FF.lib``      FF       0.77 V   0 C
+==================  =======  =======  ===========
+
+The timing models describe the functional mode only, so scan shift must be
+timed from the netlist, parasitics and shift constraints. Inputs that reach no
+register carry no arc: in run 21 these were ``scan_en``, ``scan_in``, eight
+``retire_uop`` bits, the two low address bits and the protection bits of both
+AXI address channels, and ``s_axi_wdata[31:12]``. Bit 0 of ``s_axi_bresp`` and
+of ``s_axi_rresp`` is constant and has no arc either. ``VDD`` and ``VSS``
+appear as plain pins, and the cell area is that of the cells, not of the
+outline, which the LEF gives.
+
+Each view is read back once by the tool that would take it, and the make
+target fails on a view that cannot be read. The following table lists the
+reads. Their logs are in the ``readback/`` folder beside the views.
+
+===========================  ===========  ======================================================
+View                         Tool         Read
+===========================  ===========  ======================================================
+abstract, timing models      OpenROAD     LEF into a new database (macro class, size against
+                                          the outline, every signal pin on the outline, VDD and
+                                          VSS on M9), Liberty at every corner with the same pins
+                                          as the LEF, and a one-instance top linked to both
+timing models                OpenSTA      every corner with the same arcs, setup, hold and
+                                          clock-to-output arcs of both clocks, and the arcs of
+                                          five named pins reported
+netlist, parasitics, SDC     OpenSTA      netlist linked, parasitics on every loaded net, each
+                                          mode's constraints read without a warning, both clocks
+                                          present, worst slacks reported
+layout                       KLayout      one top cell ``otc`` spanning the die, and every SRAM
+                                          master placed
+===========================  ===========  ======================================================
 
 The views are built from the checkout and the installed tools, and none of
 them is committed.
@@ -153,21 +227,42 @@ them is committed.
 ========
 
 The block has one supply, VDD, and its ground, VSS. Both are brought out as
-M9 straps at a 20 um pitch across the whole block, which are the block's
-supply pins and the feed points of its IR analysis. The chip grid must connect
-to every M9 strap. Signals inside the block use M2 to M7. M8 and M9 hold the
-block's mesh, so a chip route over the block on those layers must run between
-its straps.
+vertical M9 straps 1.6 um wide from y = 2.151 to 152.019 um, which are the
+block's supply pins and the feed points of its IR analysis. The following
+table gives them.
+
+======  ======  ====================================
+Pin     Straps  Centre lines
+======  ======  ====================================
+VDD     15      x = 7.36 + 20k um, k = 0 to 14
+VSS     16      x = 4.16 + 20k um, k = 0 to 15
+======  ======  ====================================
+
+The chip grid must connect to every strap. Inside the block, M8 straps at the
+same 20 um pitch run east-west under them, M5 and M6 straps at a 5.4 um pitch
+cover the logic and reach the SRAMs' M4 supply bars, and M1 and M2 carry the
+rails.
 
 The block is signed off at a static drop of at most 3% per rail, counted from
 its M9 pins at the typical corner (21 mV at 0.70 V). The chip's own drop from
 its supply to those pins adds to the block's, so a cell inside the block sees
 the sum. The chip's limit for a cell must therefore leave these 3% to the
-block, and the chip grid takes only the rest. For planning, the SRAMs draw 47 mA per rail at full
-access, 33 mA of it in the north band, and the standard-cell current is the
-workload power in the run records.
+block, and the chip grid takes only the rest. For planning, the SRAMs draw an
+estimated 47 mA per rail at full access, 33 mA of it in the north band, and the
+standard-cell current is the workload power in the run records.
 
-8. SRAM models
+8. Blockages
+============
+
+The LEF view obstructs every metal layer from M1 to M9, and the implant layers,
+over x = 0 to 306.18 um and the full height of the block. A chip route can
+therefore cross the block on no layer, and a chip strap on M9 over the block
+must lie on the block's own straps. The strip east of x = 306.18 um (the
+2.16 um margin beside the core) holds no shape of the block and is not
+obstructed. The SRAMs, their halos and the channels between them are inside
+the obstruction and need nothing at chip level.
+
+9. SRAM models
 ==============
 
 The 18 SRAMs are the kit's ``fakeram_256x128``, ``fakeram_256x64`` and
@@ -176,11 +271,17 @@ The 18 SRAMs are the kit's ``fakeram_256x128``, ``fakeram_256x64`` and
 limits, and every figure that rests on them is an estimate:
 
 1. The Liberty views are typical only (TT, 0.70 V, 25 C) and are used at every
-   corner, with 10% OCV on their delays. Setup and hold at SS and FF through
-   the SRAMs are therefore estimates.
+   corner, with 10% OCV on their delays. Setup and hold at SS and FF on paths
+   through the SRAMs are therefore estimates, in the sign-off reports and in a
+   timing run on the netlist view alike. An OpenSTA run on run 21's netlist,
+   parasitics and functional constraints at SS found no path from an input
+   port into an SRAM and none from an SRAM to an output port, so the port arcs
+   of the timing models take from the SRAM views only the load of their clock
+   pins.
 2. Their power tables are generated figures, not measured ones. The IR
    analysis takes 2.5 mW per 256x128, 1.5 mW per 256x64 and 1.0 mW per 256x32
-   at full access instead. Power and IR figures are estimates.
+   at full access instead. Power, the idle figure and the IR figures are
+   estimates.
 3. The kit has no layout for them. The block GDS refers to them by name, and
    their footprint comes from the LEF, which obstructs M1 to M4 over the whole
    macro. DRC and LVS inside the SRAMs are not checked, and the chip must

@@ -23,6 +23,7 @@ CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_SL
 CLOCK_GATE_CELL      = ICGx3_ASAP7_75t_SL
 CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 50
+CTS_LEAF_SPAN        = 40
 CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_R
 CLOCK_DELAY_STEP     = 30
 CROSSING_SKEW        = 8
@@ -59,7 +60,7 @@ LAYOUT_TECH          = $(PLATFORM_DIR)/KLayout/asap7.lyt
 SRAM_GDS             =
 
 BACKEND_SETTINGS := SCAN_PORT_BUFFER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_GATE_CELL \
-                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_DELAY_CELL CLOCK_DELAY_STEP CROSSING_SKEW \
+                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SPAN CLOCK_DELAY_CELL CLOCK_DELAY_STEP CROSSING_SKEW \
                     CROSSING_MAX_BUFFERS SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_SLEW_MARGIN PORT_SKEW_TARGET \
                     GRT_ADJUSTMENTS DRT_END_ITERATION FILL_CELLS LAYOUT_TECH SRAM_GDS
 BACKEND_ENV := LIBS_FF CELL_GDS FUNC_SDC SHIFT_SDC $(BACKEND_SETTINGS)
@@ -256,43 +257,4 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.stamp
 # Hand-off views
 # ==================================================================
 
-VIEWS_DIR     := $(BUILD)/views
-VIEW_CORNERS  := SS TT FF
-VIEW_LIBERTY  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_SDC      := $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-VIEW_COPIES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
-VIEWS         := $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_SDC) $(VIEW_COPIES)
-
-.PHONY: views
-
-views: $(VIEWS)
-
-$(VIEWS_DIR)/views.stamp: $(FINAL_GDS) FORCE
-	@scripts/stamp.sh $@ $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(SDC_FILES) \
-	  flow/abstract.tcl flow/timing_view.tcl flow/mode_sdc.tcl -- $(RECOVER_KEYS)
-
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/views.stamp
-	INPUT_ODB=$(FINAL_ODB) OUTPUT_LEF=$@ \
-	  $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
-
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/views.stamp
-	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) VIEW_LIBS="$(LIBS_$*)" \
-	  VIEW_NAME=$(DESIGN)_$* OUTPUT_LIB=$@ \
-	  $(OPENROAD) -log $(@D)/timing_view_$*.log flow/timing_view.tcl
-
-$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/views.stamp
-	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) MODE_SDC=$(FUNC_SDC) OUTPUT_SDC=$@ \
-	  $(OPENROAD) -log $(@D)/func_sdc.log flow/mode_sdc.tcl
-
-$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/views.stamp
-	INPUT_ODB=$(FINAL_ODB) INPUT_SPEF=$(FINAL_SPEF) MODE_SDC=$(SHIFT_SDC) OUTPUT_SDC=$@ \
-	  $(OPENROAD) -log $(@D)/shift_sdc.log flow/mode_sdc.tcl
-
-$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/views.stamp
-	cp $(FINAL_GDS) $@
-
-$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/views.stamp
-	cp $(FINAL_NETLIST) $@
-
-$(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/views.stamp
-	cp $(FINAL_SPEF) $@
+include flow/views.mk
