@@ -341,8 +341,8 @@ edge 3 after the pin is sampled low              every ``fetch_rsp_*`` output 0,
 while the pin is low                             both readies low, no fetch response
 edge 2 after the pin is sampled high             internal reset released, profiler clear
                                                  starts
-edges 3 to 258                                   the clear writes one counter row per edge,
-                                                 both readies low
+edges 3 to 258                                   the clear writes one counter row per edge
+edges 2 to 257 after release                     both readies low
 edge 258                                         ``retire_ready`` and ``fetch_req_ready`` high
 edge 259                                         first transfer accepted, and handled as in
                                                  normal operation

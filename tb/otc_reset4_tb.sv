@@ -185,10 +185,14 @@ module otc_reset4_tb;
     wait (cycle == check_from);
     checking = 1'b1;
 
-    wait (cycle == reset_cycles);
+    // Both pins are released just after an axi_clk rising edge, where the
+    // SoC's reset controller changes them, so the release is first taken by
+    // the axi_clk pin registers and never by a core_clk edge alone.
+    wait (cycle >= reset_cycles && axi_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
+    $display("RESET4 released after the axi_clk rising edge of cycle %0d", cycle);
 
     wait (cycle == reset_cycles + check_cycles);
 

@@ -94,6 +94,7 @@ module otc_tb;
   logic [SCAN_CHAINS-1:0]  scan_out;
 
   logic                    core_in_reset;
+  logic                    core_cut;
   logic                    axi_in_reset;
 
   otc dut (
@@ -174,6 +175,7 @@ module otc_tb;
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .core_in_reset   (core_in_reset),
+    .core_cut        (core_cut),
     .axi_in_reset    (axi_in_reset)
   );
 
@@ -192,7 +194,7 @@ module otc_tb;
   otc_tb_fetch u_fetch (
     .core_clk        (core_clk),
     .strobe          (strobe),
-    .core_in_reset   (core_in_reset),
+    .core_cut        (core_cut),
     .fetch_req_valid (fetch_req_valid),
     .fetch_req_ready (fetch_req_ready),
     .fetch_req_pc    (fetch_req_pc),
@@ -254,16 +256,17 @@ module otc_tb;
     @(negedge core_clk);
   endtask
 
-  // pin low for count cycles
+  // Both pins change just after an axi_clk rising edge and stay low for
+  // count axi_clk cycles, as the SoC's reset controller drives them.
   task automatic core_reset(input int count);
-    @(negedge core_clk);
+    u_axi.drive_point();
     core_rst_n = 1'b0;
-    repeat (count) @(negedge core_clk);
+    repeat (count) u_axi.drive_point();
     core_rst_n = 1'b1;
   endtask
 
   task automatic core_reset_and_wait();
-    core_reset(4);
+    core_reset(RESET_MIN_CYCLES + 1);
     wait_core_ready();
   endtask
 
@@ -273,6 +276,43 @@ module otc_tb;
     repeat (count) u_axi.drive_point();
     axi_rst_n = 1'b1;
   endtask
+
+  // A fetch request and a retire group offered so that they transfer at edge
+  // probe_edge after core_rst_n is sampled low. The pin falls in the cycle
+  // that ends at edge -1, so the offer is made at the rising edge that
+  // begins the transfer cycle.
+  task automatic core_reset_probe(input int count, input int probe_edge, input logic [PC_W-1:0] pc);
+    fork
+      core_reset(count);
+    join_none
+    wait (!core_rst_n);
+    repeat (probe_edge + 1) @(posedge core_clk);
+    u_fetch.request(pc, MODE_MISS);
+    add_op(pc, encoding::uop(CLASS_PLAIN, '0), 1'b0);
+    send_ops();
+    while (!core_cut) @(negedge core_clk);
+    if (u_fetch.last_accept != u_monitor.core_low_cycle + probe_edge - 1
+        || u_retire.last_accept != u_monitor.core_low_cycle + probe_edge - 1) begin
+      fail($sformatf("core reset: request and retire group offered for edge %0d transferred in cycles %0d and %0d, edge 0 in cycle %0d",
+                     probe_edge, u_fetch.last_accept + 1, u_retire.last_accept + 1, u_monitor.core_low_cycle));
+    end
+  endtask
+
+  // An access offered through a core reset transfers at the first edge after
+  // the profiler clear.
+  task automatic expect_first_core_transfer(input string what);
+    longint expected;
+    expected = u_monitor.core_high_cycle + CORE_FIRST_TRANSFER_EDGE - 1;
+    if (u_fetch.last_accept != expected || u_retire.last_accept != expected) begin
+      fail($sformatf("%s: request in cycle %0d and retire group in cycle %0d, expected edge %0d after the pin was sampled high (cycle %0d)",
+                     what, u_fetch.last_accept + 1, u_retire.last_accept + 1, CORE_FIRST_TRANSFER_EDGE, expected + 1));
+    end
+  endtask
+
+  // The same for the AXI port, whose edges are two core_clk cycles apart
+  function automatic longint first_axi_transfer_cycle();
+    return u_monitor.axi_high_cycle + 2 * AXI_FIRST_TRANSFER_EDGE - 1;
+  endfunction
 
   // ==========================================================================
   // Registers
@@ -360,6 +400,15 @@ module otc_tb;
     if (data == started) begin
       fail($sformatf("%s: the directed trace never started, so the reset is not mid-build", what));
     end
+  endtask
+
+  // back-to-back writes and reads of LIMIT, which ends at 32
+  task automatic axi_traffic(input int count, input string what);
+    for (int i = 0; i < count; i++) begin
+      reg_write(ADDR_LIMIT, 32'(20 + i));
+      reg_expect(ADDR_LIMIT, 32'(20 + i), $sformatf("%s: AXI traffic", what));
+    end
+    reg_write(ADDR_LIMIT, 32'd32);
   endtask
 
   function automatic void expect_delta(input logic [EVENTS*32-1:0] earlier, input logic [EVENTS*32-1:0] after,
@@ -1793,14 +1842,18 @@ module otc_tb;
     resets_first  = case_first;
     resets_traces = case_traces;
 
-    // idle reset, first access after
+    // idle reset of the shortest length, a request and a retire group at edge 2
     reg_write(ADDR_THRESHOLD, 32'd77);
     reg_write(ADDR_CONTROL, 32'd3);
+    core_reset_probe(RESET_MIN_CYCLES, CORE_READY_LOW_EDGE, 48'h0000_6200_0000);
     snapshot(earlier);
-    fork
-      core_reset(4);
-    join_none
-    while (!core_in_reset) @(negedge core_clk);
+    wait_core_ready();
+    idle_cycles(12);
+    snapshot(after);
+    expect_delta(earlier, after, EV_FETCHES, 0, "core reset: no response to the request at edge 2");
+
+    // idle reset, a request at edge 0, AXI during the reset, first access after
+    core_reset_probe(RESET_MIN_CYCLES + 1, 0, 48'h0000_6300_0000);
     u_fetch.request(48'h0000_6000_0000, MODE_MISS);
     add_op(48'h0000_6100_0000, encoding::uop(CLASS_PLAIN, '0), 1'b0);
     add_op(48'h0000_6100_0004, jump_to(48'h0000_6100_0004, 48'h0000_6100_0000), 1'b1);
@@ -1810,14 +1863,12 @@ module otc_tb;
     reg_expect(ADDR_ID, ID_VALUE, "core reset: AXI during reset");
     reg_write(ADDR_LIMIT, 32'd21);
     reg_expect(ADDR_LIMIT, 32'd21, "core reset: AXI write during reset");
+    snapshot(earlier);
     if (!u_monitor.waiting_ready) fail("core reset: the clear ended before the AXI accesses");
     wait_core_ready();
     u_fetch.wait_idle();
     u_retire.wait_empty();
-    if (u_fetch.last_accept != u_monitor.ready_cycle || u_retire.last_accept != u_monitor.ready_cycle) begin
-      fail($sformatf("core reset: request in cycle %0d and retire in cycle %0d, ready came back in cycle %0d",
-                     u_fetch.last_accept, u_retire.last_accept, u_monitor.ready_cycle));
-    end
+    expect_first_core_transfer("core reset: first access after the clear");
     idle_cycles(12);
     snapshot(after);
     expect_delta(earlier, after, EV_RETIRED_OPS, 2, "core reset: first retire after the clear");
@@ -1843,7 +1894,8 @@ module otc_tb;
     u_fetch.request(start_pc(1), MODE_HIT, trace_a);
     while (u_fetch.group_count == groups_before) @(negedge core_clk);
     fork
-      core_reset(4);
+      core_reset(RESET_MIN_CYCLES + 1);
+      axi_traffic(6, "core reset");
     join_none
     while (!core_in_reset) @(negedge core_clk);
     u_retire.drop();
@@ -1869,10 +1921,7 @@ module otc_tb;
     if (u_fetch.cut_groups < 1 || u_fetch.cut_groups >= u_fetch.trace_groups[trace_a]) begin
       fail($sformatf("core reset: the stream was cut after %0d groups, expected within the trace", u_fetch.cut_groups));
     end
-    if (u_fetch.last_accept != u_monitor.ready_cycle || u_retire.last_accept != u_monitor.ready_cycle) begin
-      fail($sformatf("core reset: request in cycle %0d and retire in cycle %0d, ready came back in cycle %0d",
-                     u_fetch.last_accept, u_retire.last_accept, u_monitor.ready_cycle));
-    end
+    expect_first_core_transfer("core reset in mid-traffic: first access after the clear");
     fetch_miss(start_pc(2));
     idle_cycles(12);
     snapshot(after);
@@ -2101,12 +2150,12 @@ module otc_tb;
     axi_port_checks();
     run_case("resets");
 
-    // idle reset, first access after
+    // idle reset of the shortest length, first access after
     reg_write(ADDR_THRESHOLD, 32'd5);
     reg_write(ADDR_LIMIT, 32'd20);
     reg_write(ADDR_CONTROL, 32'd3);
     fork
-      axi_reset(4);
+      axi_reset(RESET_MIN_CYCLES);
     join_none
     while (!axi_in_reset) @(negedge core_clk);
     read_ticket  = u_axi.queue_read(ADDR_THRESHOLD);
@@ -2114,10 +2163,11 @@ module otc_tb;
     axi_wait_read(read_ticket, data, response);
     axi_wait_write(write_ticket, write_response);
     if (write_response != OKAY) fail("axi reset: first write not OKAY");
-    if (u_axi.ar_cycle != u_monitor.axi_release_cycle || u_axi.aw_cycle != u_monitor.axi_release_cycle
-        || u_axi.w_cycle != u_monitor.axi_release_cycle) begin
-      fail($sformatf("axi reset: AR in cycle %0d, AW %0d, W %0d, reset over in cycle %0d",
-                     u_axi.ar_cycle, u_axi.aw_cycle, u_axi.w_cycle, u_monitor.axi_release_cycle));
+    if (u_axi.ar_cycle != first_axi_transfer_cycle() || u_axi.aw_cycle != first_axi_transfer_cycle()
+        || u_axi.w_cycle != first_axi_transfer_cycle()) begin
+      fail($sformatf("axi reset: AR in cycle %0d, AW %0d, W %0d, expected edge %0d after the pin was sampled high (cycle %0d)",
+                     u_axi.ar_cycle + 1, u_axi.aw_cycle + 1, u_axi.w_cycle + 1, AXI_FIRST_TRANSFER_EDGE,
+                     first_axi_transfer_cycle() + 1));
     end
     if (data != 32'(THRESHOLD_RESET) || response != OKAY) begin
       fail($sformatf("axi reset: first read of THRESHOLD %0d, expected %0d", data, THRESHOLD_RESET));
@@ -2131,6 +2181,39 @@ module otc_tb;
     for (int t = 0; t < case_traces; t++) begin
       fetch_hit(case_first + t);
     end
+
+    // write response held across a reset of the shortest length
+    reg_write(ADDR_THRESHOLD, 32'd5);
+    u_axi.drive_point();
+    u_axi.s_axi_bready  = 1'b0;
+    u_axi.s_axi_awvalid = 1'b1;
+    u_axi.s_axi_awaddr  = ADDR_THRESHOLD;
+    u_axi.s_axi_wvalid  = 1'b1;
+    u_axi.s_axi_wdata   = 32'd6;
+    u_axi.s_axi_wstrb   = 4'hf;
+    u_axi.sample_point();
+    while (!s_axi_awready || !s_axi_wready) u_axi.sample_point();
+    u_axi.drive_point();
+    u_axi.s_axi_awvalid = 1'b0;
+    u_axi.s_axi_wvalid  = 1'b0;
+    repeat (2) u_axi.sample_point();
+    if (!s_axi_bvalid) fail("axi reset: the held write has no response");
+    fork
+      axi_reset(RESET_MIN_CYCLES);
+    join_none
+    while (!axi_in_reset) @(negedge core_clk);
+    u_axi.drive_point();
+    u_axi.s_axi_bready = 1'b1;
+    axi_read(ADDR_THRESHOLD, data, response);
+    if (u_axi.ar_cycle != first_axi_transfer_cycle()) begin
+      fail($sformatf("axi reset: AR in cycle %0d, expected edge %0d after the pin was sampled high (cycle %0d)",
+                     u_axi.ar_cycle + 1, AXI_FIRST_TRANSFER_EDGE, first_axi_transfer_cycle() + 1));
+    end
+    if (data != 32'(THRESHOLD_RESET) || response != OKAY) begin
+      fail($sformatf("axi reset: THRESHOLD %0d after a reset with a write response held, expected %0d", data,
+                     THRESHOLD_RESET));
+    end
+    check_reset_values("axi reset with a write response held");
 
     // reset in mid-traffic
     synthetic_setup();
@@ -2167,8 +2250,9 @@ module otc_tb;
     u_axi.drive_point();
     u_axi.s_axi_rready = 1'b1;
     axi_read(ADDR_CONTROL, data, response);
-    if (u_axi.ar_cycle != u_monitor.axi_release_cycle) begin
-      fail($sformatf("axi reset: AR in cycle %0d, reset over in cycle %0d", u_axi.ar_cycle, u_monitor.axi_release_cycle));
+    if (u_axi.ar_cycle != first_axi_transfer_cycle()) begin
+      fail($sformatf("axi reset: AR in cycle %0d, expected edge %0d after the pin was sampled high (cycle %0d)",
+                     u_axi.ar_cycle + 1, AXI_FIRST_TRANSFER_EDGE, first_axi_transfer_cycle() + 1));
     end
     if (data != 32'd0 || response != OKAY) fail("axi reset: CONTROL not 0 in the first read after reset");
     reg_expect(ADDR_THRESHOLD, 32'(THRESHOLD_RESET), "axi reset: the write with no data");
@@ -2312,6 +2396,7 @@ module otc_tb;
 
     // both domains from reset
     repeat (8) @(negedge core_clk);
+    u_axi.drive_point();
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     wait_core_ready();

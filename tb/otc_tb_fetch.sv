@@ -8,7 +8,7 @@ module otc_tb_fetch
 (
   input  logic                    core_clk,
   input  logic                    strobe,
-  input  logic                    core_in_reset,
+  input  logic                    core_cut,
 
   output logic                    fetch_req_valid,
   input  logic                    fetch_req_ready,
@@ -260,12 +260,14 @@ module otc_tb_fetch
       fetch_req_pc    = presenting ? current.pc : '0;
 
       @(posedge strobe);
-      if (core_in_reset) begin
+      if (core_cut) begin
         reset_seen = 1;
       end
 
-      // outputs are undefined from power-up until the first reset arrives
-      if (core_in_reset || !reset_seen) begin
+      // Outputs are undefined from power-up until the first reset arrives.
+      // A core reset ends every stream and drops every request that
+      // transferred before its readies fell.
+      if (core_cut || !reset_seen) begin
         if (open.size() != 0) begin
           cut_groups = open[0].groups;
           note($sformatf("fetch %h cut by core reset after %0d groups", open[0].pc, open[0].groups));

@@ -42,58 +42,132 @@ module otc_tb_monitor
   input  logic [1:0]              s_axi_rresp,
 
   output logic                    core_in_reset,
+  output logic                    core_cut,
   output logic                    axi_in_reset
 );
 
   // ==========================================================================
-  // Internal reset of each domain
+  // Reset pins and edge numbers
   // ==========================================================================
 
-  // Each pin passes two registers before it reaches the logic, so the reset
-  // is modelled here with the same two stages.
-  logic core_pin_stage = 1'b0;
-  logic axi_pin_stage  = 1'b0;
+  // Both pins are sampled by axi_clk registers. The level at the strobe is
+  // what the coming edge takes, if that edge is an axi_clk rising edge.
+  bit axi_edge_coming = 0;
+  bit core_low_coming = 0;
+  bit axi_low_coming  = 0;
 
-  initial core_in_reset = 1'b0;
-  initial axi_in_reset  = 1'b0;
-
-  always @(posedge core_clk) begin
-    core_pin_stage <= !core_rst_n;
-    core_in_reset  <= core_pin_stage;
+  always @(posedge strobe) begin
+    axi_edge_coming = !axi_clk;
+    core_low_coming = !core_rst_n;
+    axi_low_coming  = !axi_rst_n;
   end
 
-  always @(posedge axi_clk) begin
-    axi_pin_stage <= !axi_rst_n;
-    axi_in_reset  <= axi_pin_stage;
+  // The reset rules of the bench's own drivers: a pin changes only in the
+  // core_clk cycle that follows an axi_clk rising edge.
+  always @(core_rst_n or axi_rst_n) begin
+    if ($time > 0 && !(axi_clk === 1'b1 && core_clk === 1'b0)) begin
+      fail($sformatf("bench: reset pin changed with axi_clk %b core_clk %b, not just after an axi_clk rising edge",
+                     axi_clk, core_clk));
+    end
+  end
+
+  // level taken by each pin register and the edge 0 of that level
+  bit     core_pin_low    = 0;
+  bit     axi_pin_low     = 0;
+  longint core_edge_zero  = 0;
+  longint axi_edges       = 0;
+  longint axi_edge_zero   = 0;
+
+  // edges since edge 0, for the outputs seen in this cycle
+  int     core_step       = 0;
+  int     axi_step        = 0;
+
+  // cycle of edge 0 of the last low and the last high level
+  longint core_low_cycle  = -1;
+  longint core_high_cycle = -1;
+  longint axi_high_cycle  = -1;
+
+  // the reset reached the logic, so the release rows apply
+  bit     core_reached    = 0;
+  bit     axi_reached     = 0;
+
+  // outputs are judged once the first reset has acted
+  bit     core_live       = 0;
+  bit     axi_live        = 0;
+
+  // rows in force in this cycle
+  bit     core_clear      = 0;
+  bit     axi_quiet       = 0;
+
+  initial core_in_reset = 1'b0;
+  initial core_cut      = 1'b0;
+  initial axi_in_reset  = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (axi_edge_coming) begin
+      axi_edges++;
+      if (core_low_coming != core_pin_low) begin
+        core_pin_low   = core_low_coming;
+        core_edge_zero = cycle;
+        if (core_pin_low) begin
+          core_low_cycle = cycle;
+          core_reached   = 0;
+        end else begin
+          core_high_cycle = cycle;
+        end
+      end
+      if (axi_low_coming != axi_pin_low) begin
+        axi_pin_low   = axi_low_coming;
+        axi_edge_zero = axi_edges;
+        if (axi_pin_low) begin
+          axi_reached = 0;
+        end else begin
+          axi_high_cycle = cycle;
+        end
+      end
+    end
+
+    core_step = int'(cycle - core_edge_zero);
+    if (core_pin_low) begin
+      if (core_step >= CORE_READY_LOW_EDGE) core_reached = 1;
+      if (core_step >= CORE_RESPONSE_OFF_EDGE) core_live = 1;
+      core_in_reset = core_step >= CORE_READY_LOW_EDGE;
+      core_cut      = core_step >= CORE_RESPONSE_OFF_EDGE;
+      core_clear    = 0;
+    end else begin
+      core_in_reset = core_reached && core_step < CORE_RELEASE_EDGE;
+      core_cut      = core_in_reset;
+      core_clear    = core_reached && core_step >= CORE_RELEASE_EDGE && core_step < CORE_READY_HIGH_EDGE;
+    end
+
+    axi_step = int'(axi_edges - axi_edge_zero);
+    if (axi_pin_low) begin
+      if (axi_step >= AXI_READY_LOW_EDGE) axi_reached = 1;
+      if (axi_step >= AXI_RESPONSE_OFF_EDGE) axi_live = 1;
+      axi_in_reset = axi_step >= AXI_READY_LOW_EDGE;
+      axi_quiet    = axi_step >= AXI_RESPONSE_OFF_EDGE;
+    end else begin
+      axi_in_reset = axi_reached && axi_step < AXI_READY_HIGH_EDGE;
+      axi_quiet    = axi_in_reset;
+    end
   end
 
   // ==========================================================================
   // Core side
   // ==========================================================================
 
-  // Outputs are judged from the second cycle of the first reset, when every
-  // flop has been reset.
-  int     core_reset_cycles = 0;
-  int     core_reset_run    = 0;
-  bit     core_live         = 0;
+  // reset or profiler clear in force
+  bit     waiting_ready  = 0;
 
-  // profiler clear after each reset
-  longint release_cycle     = -1;
-  longint ready_cycle       = -1;
-  int     clear_cycles      = -1;
-  bit     waiting_ready     = 0;
-  bit     retire_up         = 0;
+  // fetch_req_ready that was high with no request offered stays high
+  bit     fetch_ready_held = 0;
+
+  function automatic string core_point();
+    return $sformatf("core_clk edge %0d after core_rst_n was sampled %s", core_step, core_pin_low ? string'("low") : string'("high"));
+  endfunction
 
   always @(posedge strobe) begin
-    if (core_in_reset) begin
-      core_reset_cycles++;
-      core_reset_run++;
-      if (core_reset_cycles >= 2) begin
-        core_live = 1;
-      end
-    end else begin
-      core_reset_run = 0;
-    end
+    waiting_ready = core_in_reset || core_clear;
 
     if (core_live) begin
       if ($isunknown({retire_ready, fetch_req_ready, fetch_rsp_valid, fetch_rsp_hit, fetch_rsp_last})) begin
@@ -101,58 +175,47 @@ module otc_tb_monitor
                        retire_ready, fetch_req_ready, fetch_rsp_valid, fetch_rsp_hit, fetch_rsp_last));
       end
 
-      // readies drop one edge after the pin is sampled low, responses one edge later
-      if (core_in_reset) begin
+      // readies
+      if (core_in_reset || core_clear) begin
         if (retire_ready || fetch_req_ready) begin
-          fail($sformatf("ready high in core reset: retire_ready %b fetch_req_ready %b", retire_ready, fetch_req_ready));
+          fail($sformatf("%s: retire_ready %b fetch_req_ready %b, expected both low in %s", core_point(),
+                         retire_ready, fetch_req_ready, core_clear ? "the profiler clear" : "reset"));
         end
-        if (fetch_rsp_valid && core_reset_run >= 2) begin
-          fail("fetch_rsp_valid high in core reset");
+      end else begin
+        if (!retire_ready) begin
+          fail($sformatf("%s: retire_ready low outside reset and clear", core_point()));
+        end
+        if (fetch_ready_held && !fetch_req_ready) begin
+          fail($sformatf("%s: fetch_req_ready fell with no request", core_point()));
+        end
+        if (!core_pin_low && core_reached && core_step == CORE_READY_HIGH_EDGE) begin
+          if (!retire_ready || !fetch_req_ready) begin
+            fail($sformatf("%s: retire_ready %b fetch_req_ready %b, expected both back high", core_point(),
+                           retire_ready, fetch_req_ready));
+          end
+          note($sformatf("core readies back at edge %0d after the pin was sampled high", core_step));
         end
       end
 
+      // responses
+      if (core_cut && (fetch_rsp_valid || fetch_rsp_hit || fetch_rsp_last || fetch_rsp_uop != '0
+                       || fetch_rsp_exit != '0 || fetch_rsp_path != '0)) begin
+        fail($sformatf("%s: fetch_rsp_* not 0 (valid %b hit %b last %b)", core_point(), fetch_rsp_valid,
+                       fetch_rsp_hit, fetch_rsp_last));
+      end
       if (!fetch_rsp_valid && (fetch_rsp_hit || fetch_rsp_last || fetch_rsp_uop != '0 || fetch_rsp_exit != '0 || fetch_rsp_path != '0)) begin
         fail($sformatf("fetch_rsp_* not zero outside a valid cycle: hit %b last %b uop %0h exit %0h path %0h",
                        fetch_rsp_hit, fetch_rsp_last, fetch_rsp_uop, fetch_rsp_exit, fetch_rsp_path));
       end
     end
 
-    // clear length and ready after each reset
-    if (core_in_reset) begin
-      waiting_ready = 1;
-      retire_up     = 0;
-      release_cycle = -1;
-    end else if (waiting_ready && core_live) begin
-      if (release_cycle < 0) begin
-        release_cycle = cycle;
-      end
-      if (retire_ready) begin
-        waiting_ready = 0;
-        retire_up     = 1;
-        ready_cycle   = cycle;
-        clear_cycles  = int'(cycle - release_cycle);
-        note($sformatf("core ready %0d cycles after the reset ended", clear_cycles));
-        if (clear_cycles != ROWS) begin
-          fail($sformatf("retire_ready back %0d cycles after reset, expected the %0d-cycle clear", clear_cycles, ROWS));
-        end
-        if (!fetch_req_ready) begin
-          fail("fetch_req_ready still low in the first cycle retire_ready is back");
-        end
-      end else if (fetch_req_ready) begin
-        fail("fetch_req_ready high during the profiler clear");
-      end
-    end else if (retire_up && !retire_ready) begin
-      fail("retire_ready low outside reset and clear");
-    end
+    fetch_ready_held = core_live && !core_in_reset && !core_clear && fetch_req_ready && !fetch_req_valid;
   end
 
   // ==========================================================================
   // AXI side
   // ==========================================================================
 
-  int   axi_reset_cycles = 0;
-  int   axi_reset_run    = 0;
-  bit   axi_live         = 0;
   int   writes_open      = 0;
   int   addresses_open   = 0;
   int   data_open        = 0;
@@ -171,46 +234,41 @@ module otc_tb_monitor
   logic       ar_waiting = 0;
   logic [11:0] ar_addr   = '0;
 
-  longint axi_release_cycle = -1;
-  bit     axi_was_reset     = 0;
+  function automatic string axi_point();
+    return $sformatf("axi_clk edge %0d after axi_rst_n was sampled %s", axi_step, axi_pin_low ? string'("low") : string'("high"));
+  endfunction
 
   always @(posedge strobe) begin
     if (!axi_clk) begin
-      if (axi_in_reset) begin
-        axi_reset_cycles++;
-        axi_reset_run++;
-        if (axi_reset_cycles >= 2) begin
-          axi_live = 1;
-        end
-      end else begin
-        axi_reset_run = 0;
-      end
-
       if (axi_live) begin
         if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, s_axi_bresp, s_axi_rresp})) begin
           fail("unknown AXI control output");
         end
+
+        // readies, by the buffer rules outside reset
+        if (axi_in_reset) begin
+          if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+            fail($sformatf("%s: awready %b wready %b arready %b, expected low", axi_point(),
+                           s_axi_awready, s_axi_wready, s_axi_arready));
+          end
+        end else if (s_axi_awready != (addresses_open == 0) || s_axi_wready != (data_open == 0)
+                     || s_axi_arready != (reads_open == 0)) begin
+          fail($sformatf("%s: awready %b wready %b arready %b, expected %b %b %b", axi_point(), s_axi_awready,
+                         s_axi_wready, s_axi_arready, addresses_open == 0, data_open == 0, reads_open == 0));
+        end
       end
 
-      if (axi_in_reset) begin
-        // readies drop one edge after the pin is sampled low, responses one edge later
-        if (axi_live && (s_axi_awready || s_axi_wready || s_axi_arready
-                         || (axi_reset_run >= 2 && (s_axi_bvalid || s_axi_rvalid)))) begin
-          fail($sformatf("AXI port active in its reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if (axi_quiet) begin
+        if (axi_live && (s_axi_bvalid || s_axi_rvalid)) begin
+          fail($sformatf("%s: bvalid %b rvalid %b, expected a pending response dropped", axi_point(),
+                         s_axi_bvalid, s_axi_rvalid));
         end
         addresses_open = 0;
         data_open      = 0;
         reads_open     = 0;
         b_waiting      = 0;
         r_waiting      = 0;
-        axi_was_reset  = 1;
       end else if (axi_live) begin
-        if (axi_was_reset) begin
-          axi_was_reset     = 0;
-          axi_release_cycle = cycle;
-        end
-
         // slave responses
         if (b_waiting && !(s_axi_bvalid && s_axi_bresp == b_resp)) begin
           fail("bvalid dropped or bresp changed before bready");

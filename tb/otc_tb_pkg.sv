@@ -50,6 +50,27 @@ package otc_tb_pkg;
   localparam int MODE_HIT_MISS = 2;
 
   // ==========================================================================
+  // Reset table edges
+  // ==========================================================================
+
+  // Edge 0 is the axi_clk edge that samples the pin at its new level. Core
+  // rows count core_clk edges from it, AXI rows axi_clk edges.
+  localparam int CORE_READY_LOW_EDGE      = 2;
+  localparam int CORE_RESPONSE_OFF_EDGE   = 3;
+  localparam int CORE_RELEASE_EDGE        = 2;
+  localparam int CORE_CLEAR_EDGES         = 256;
+  localparam int CORE_READY_HIGH_EDGE     = CORE_RELEASE_EDGE + CORE_CLEAR_EDGES;
+  localparam int CORE_FIRST_TRANSFER_EDGE = CORE_READY_HIGH_EDGE + 1;
+
+  localparam int AXI_READY_LOW_EDGE       = 1;
+  localparam int AXI_RESPONSE_OFF_EDGE    = 2;
+  localparam int AXI_READY_HIGH_EDGE      = 1;
+  localparam int AXI_FIRST_TRANSFER_EDGE  = 2;
+
+  // shortest reset pulse, in axi_clk cycles
+  localparam int RESET_MIN_CYCLES         = 2;
+
+  // ==========================================================================
   // Retire line layout of the case files
   // ==========================================================================
 
