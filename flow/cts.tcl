@@ -110,6 +110,206 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ==================================================================
+# Wide leaves split
+# ==================================================================
+
+# The tree builder clusters the sinks of a clock net only from 200 sinks
+# on, so behind most gates a leaf buffer can drive registers 100 um apart,
+# or stand 40 um away from all of them, and their clock pins slew. The
+# registers of each leaf are cut in halves along the longer side until
+# every group spans at most CTS_LEAF_SPAN um (width plus height). The
+# group nearest the buffer keeps it, and every other group gets a copy of
+# it at its centre, on the same input net. A leaf left whole moves to the
+# centre of its registers when it stands more than half that span away.
+# Registers on port paths stay on their buffer, which then stays in
+# place, so that they keep their distance from the mean arrival.
+proc source_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc split_sinks {sinks span} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                [split_sinks [lrange $sorted $half end] $span]]
+}
+
+proc centre_of {sinks} {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+        incr x_sum [lindex $sink 1]
+        incr y_sum [lindex $sink 2]
+    }
+    return [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+}
+
+proc is_tree_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]}]
+}
+
+# Dummy loads that balance the tree drive nothing, and stay where they are
+proc is_dummy {inst} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Ports other than clocks and scan, and the registers on their paths
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && ![string match scan_* $name]} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+        lappend data_outputs $port
+    }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs timing] \
+                 [get_fanin -to $data_outputs -startpoints_only -flat -trace_arcs timing]] {
+    if {![$pin is_top_level_port]} {
+        dict set port_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+}
+puts "cts: [dict size $port_registers] registers on port paths"
+
+# Leaf nets, found from the clock ports down
+set leaves {}
+set queue {}
+foreach port $clock_ports {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [source_of $net]
+    set leaf [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]}]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [is_dummy $inst] || ![is_tree_cell $inst]} {
+            continue
+        }
+        set leaf 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    if {$leaf} {
+        lappend leaves $net
+    }
+}
+
+set span [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
+set split 0
+set copies 0
+set moved 0
+foreach net $leaves {
+    set driver [source_of $net]
+    set sinks {}
+    set port_sinks 0
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [is_dummy $inst]} {
+            continue
+        }
+        if {[dict exists $port_registers [$inst getName]]} {
+            incr port_sinks
+            continue
+        }
+        set box [$inst getBBox]
+        lappend sinks [list $load [expr {([$box xMin] + [$box xMax]) / 2}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set groups [split_sinks $sinks $span]
+    set centres [lmap group $groups {centre_of $group}]
+    lassign [$driver getLocation] driver_x driver_y
+
+    if {[llength $groups] == 1} {
+        lassign [lindex $centres 0] x y
+        if {$port_sinks == 0 && abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} {
+            $driver setLocation $x $y
+            incr moved
+        }
+        continue
+    }
+    incr split
+
+    # The group nearest the buffer keeps it
+    set kept 0
+    set best -1
+    set index 0
+    foreach centre $centres {
+        lassign $centre x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set kept $index
+        }
+        incr index
+    }
+
+    set input [[$driver findITerm A] getNet]
+    set index -1
+    foreach group $groups centre $centres {
+        incr index
+        if {$index == $kept} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$copies]
+        set output [odb::dbNet_create $block clknet_split_$copies]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation {*}$centre
+        $buffer setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "cts: [llength $leaves] leaves, $split split with $copies buffer copies, $moved moved to their registers"
+
+# ==================================================================
 # SRAMs onto the register tree
 # ==================================================================
 
@@ -198,15 +398,6 @@ estimate_parasitics -placement
 # branch of a clock arrives with its latest one. A head is a clock gate,
 # or for registers that no gate feeds, the highest tree buffer that
 # drives such registers alone.
-
-proc source_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 
 proc is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]

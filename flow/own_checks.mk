@@ -53,7 +53,8 @@ check-vt:
 
 check-clocks:
 	mkdir -p $(OWN_DIR)
-	ODB=$(CLOCK_ODB) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" \
+	ODB=$(CLOCK_ODB) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_TT="$(LIBS_TT)" \
+	  CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	  MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPEF_SS=$(CLOCK_SPEF_SS) SPEF_FF=$(CLOCK_SPEF_FF) \
 	  openroad -no_init -no_splash -exit -threads $(OWN_THREADS) \

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# report_clocks.tcl : clock skew and insertion delay at SS and FF
+# report_clocks.tcl : clock skew and insertion delay by corner
 # ------------------------------------------------------------------
 
 proc fail {message} {
@@ -22,13 +22,20 @@ foreach path [concat $::env(ODB) $::env(SDC) $::env(LIBS_SS) $::env(LIBS_FF) $::
 # Corners, design and constraints
 # ==================================================================
 
-# SRAMs have a typical view only, so it serves both corners
-define_corners ss ff
-foreach path [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-  read_liberty -corner ss $path
+# SRAMs have a typical view only, so it serves every corner. TT joins
+# when its Liberty is given, for the clock slew limit at typical.
+set corners {ss ff}
+if {[info exists ::env(LIBS_TT)] && $::env(LIBS_TT) ne ""} {
+  set corners {ss tt ff}
 }
-foreach path [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
-  read_liberty -corner ff $path
+define_corners {*}$corners
+foreach corner $corners {
+  foreach path [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+    if {![file exists $path]} {
+      fail "$path not found"
+    }
+    read_liberty -corner $corner $path
+  }
 }
 
 read_db $::env(ODB)
@@ -41,11 +48,15 @@ set_propagated_clock [all_clocks]
 set spef_ss [expr {[info exists ::env(SPEF_SS)] ? $::env(SPEF_SS) : ""}]
 set spef_ff [expr {[info exists ::env(SPEF_FF)] ? $::env(SPEF_FF) : $spef_ss}]
 if {$spef_ss ne ""} {
-  read_spef -corner ss $spef_ss
-  read_spef -corner ff $spef_ff
+  foreach corner $corners {
+    read_spef -corner $corner [expr {$corner eq "ff" ? $spef_ff : $spef_ss}]
+  }
   set parasitics "parasitics from $spef_ss"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  }
   estimate_parasitics -placement
   set parasitics "ESTIMATED parasitics from placement"
 }
@@ -132,7 +143,7 @@ if {[llength $clocks] == 0} {
   fail "$::env(SDC) defines no clock"
 }
 
-foreach corner {ss ff} {
+foreach corner $corners {
   set setup($corner) [clock_blocks [report_text "report_clock_skew -setup -scenes $corner -digits 1"]]
   set hold($corner) [clock_blocks [report_text "report_clock_skew -hold -scenes $corner -digits 1"]]
   set latency($corner) [clock_blocks [report_text "report_clock_latency -scenes $corner -digits 1"]]
@@ -152,7 +163,7 @@ foreach clock $clocks {
     continue
   }
 
-  foreach corner {ss ff} {
+  foreach corner $corners {
     foreach table {setup hold latency} {
       if {![dict exists [set ${table}($corner)] $clock]} {
         fail "no $table report for $clock at [string toupper $corner]"
@@ -166,6 +177,203 @@ foreach clock $clocks {
     }
     puts [format "report_clocks: %-9s %s  insertion %7.1f to %7.1f (spread %6.1f)  setup skew %6.1f  hold skew %6.1f  tree of %d buffers and inverters, widest net %d sinks" \
             $clock [string toupper $corner] $earliest $latest $spread $setup_skew $hold_skew $buffers $widest]
+  }
+}
+
+# ==================================================================
+# Root gate subtrees
+# ==================================================================
+
+# Each sink of a clock with its root gate, the first clock gate above
+# it, and its level, the number of buffers and gates from the port.
+# Sinks that no gate feeds are grouped under the clock's own name. SRAMs
+# are left out, as in the mean clock arrival of the port budgets.
+proc clock_sinks {port} {
+  set found {}
+  set queue [list [list [[$::block findBTerm $port] getNet] "" 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net root level
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName] kind]} {
+        set below $root
+        if {$kind eq "ICG" && $root eq ""} {
+          set below [$inst getName]
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $below [expr {$level + 1}]]
+          }
+        }
+      } else {
+        lappend found [list [$inst getName] [$iterm getMTerm] $root $level]
+      }
+    }
+  }
+  return $found
+}
+
+# Late and early arrival of the rising clock at a pin, by corner, in ps
+proc pin_arrivals {vertex} {
+  set found {}
+  foreach side {max min} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict set found $corner $side [expr {1e12 * [$path arrival]}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60}]
+
+# Registers on port paths, scan ports aside
+set clock_ports {}
+foreach clock $clocks {
+  lappend clock_ports [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && ![string match scan_* $name]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] \
+               [get_fanin -to $outputs -startpoints_only -flat -trace_arcs timing]] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+
+foreach clock $clocks {
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set groups {}
+  set rows {}
+  foreach sink [clock_sinks $port] {
+    lassign $sink name mterm root level
+    set pin [get_pins -quiet $name/[$mterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    set vertex [lindex [$pin vertices] 0]
+    set arrivals [pin_arrivals $vertex]
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    if {$root eq ""} {
+      set root "($clock ungated)"
+    }
+    dict lappend groups $root [llength $rows]
+    set slews {}
+    foreach corner $corners {
+      set worst 0.0
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 3])}]
+      }
+      dict set slews $corner $worst
+    }
+    lappend rows [list $name $root $level $arrivals $slews]
+  }
+  if {[llength $rows] == 0} {
+    continue
+  }
+
+  foreach corner $corners {
+    set late {}
+    set levels {}
+    set over 0
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach row $rows {
+      lassign $row name root level arrivals slews
+      lappend late [dict get $arrivals $corner max]
+      lappend levels $level
+      set slew [dict get $slews $corner]
+      if {$slew > $slew_limit} {
+        incr over
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+      }
+    }
+    puts [format "report_clocks: %-9s %s  %5d sinks  late insertion mean %6.1f min %6.1f max %6.1f (skew %6.1f)  levels %d to %d (mean %.1f)  clock pins over %d ps: %d, worst %.1f at %s" \
+            $clock [string toupper $corner] [llength $rows] [mean $late] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+            [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [mean $levels] \
+            $slew_limit $over $worst_slew $worst_pin]
+
+    # Distance of port registers from the mean arrival of the port
+    # budgets, each register taken midway between its early and late
+    # arrival
+    set reference [mean_clock_arrival $clock $corner]
+    set earliest 0.0
+    set earliest_pin ""
+    set latest 0.0
+    set latest_pin ""
+    set count 0
+    foreach row $rows {
+      lassign $row name root level arrivals
+      if {![dict exists $port_registers $name]} {
+        continue
+      }
+      incr count
+      set offset [expr {([dict get $arrivals $corner max] + [dict get $arrivals $corner min]) / 2 - $reference}]
+      if {$offset < $earliest} {
+        set earliest $offset
+        set earliest_pin $name
+      }
+      if {$offset > $latest} {
+        set latest $offset
+        set latest_pin $name
+      }
+    }
+    puts [format "report_clocks: %-9s %s  %5d port registers against a mean arrival of %6.1f: earliest %+6.1f at %s, latest %+6.1f at %s" \
+            $clock [string toupper $corner] $count $reference $earliest $earliest_pin $latest $latest_pin]
+  }
+
+  foreach root [lsort [dict keys $groups]] {
+    foreach corner $corners {
+      set late {}
+      set levels {}
+      foreach index [dict get $groups $root] {
+        lassign [lindex $rows $index] name - level arrivals
+        lappend late [dict get $arrivals $corner max]
+        lappend levels $level
+      }
+      puts [format "report_clocks: %-9s %s  subtree %-52s %5d sinks  late insertion mean %6.1f min %6.1f max %6.1f (skew %6.1f)  levels %d to %d" \
+              $clock [string toupper $corner] $root [llength $late] [mean $late] \
+              [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+              [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+              [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+    }
   }
 }
 
