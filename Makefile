@@ -11,6 +11,7 @@ include flow/common.mk
 include flow/pnr.mk
 include flow/own_checks.mk
 include flow/backend.mk
+include flow/eco.mk
 
 .PHONY: synth synth-units ci check-bench cases cases-check early signoff FORCE
 

@@ -382,8 +382,9 @@ def through(iterm):
     return outputs[0].getNet() if len(outputs) == 1 else None
 
 
-def next_links(net, depth=4):
+def next_links(net, depth=40):
     """SI pins and scan_out ports reached from net through buffers."""
+    # A routed chain link can hold a port buffer and a string of hold buffers
     found = [("port", bterm) for bterm in net.getBTerms()
              if bterm.getName().replace("\\", "").startswith("scan_out[")]
     for iterm in net.getITerms():

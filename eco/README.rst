@@ -1,0 +1,84 @@
+Late change: trace end at indirect branches and serializing micro-ops
+=====================================================================
+
+1. Change
+---------
+
+After sign-off, a trace also ends at an indirect branch or a serializing
+micro-op, and the exit type goes into bits 58:57 of the side-exit record. The
+logic sits in the exit writer beside the record SRAMs. The change is taken as
+an ECO on the signed-off database, so the frozen RTL and flow scripts stay as
+they are and ``make`` still rebuilds the frozen design.
+
+``otc_eco.patch`` holds every source change of the late change (RTL,
+specification, reference model, testbench and bench cases) for ``patch -p1``
+on the committed tree.
+
+2. Flow
+-------
+
+The targets below are defined in ``flow/eco.mk``. Each stage is redone when
+the content of its inputs changes.
+
+================== =====================================================================
+Target             Result
+================== =====================================================================
+``eco-tree``       ``build/otc_eco/tree``, the committed tree with the patch applied, and
+                   ``build/otc_eco/design.json``, its design description with paths from
+                   the project's root
+``eco-synth``      ``build/otc_eco/synth/otc.v``, the patched RTL through the frozen
+                   synthesis script and settings
+``eco``            ``build/otc_eco/final``: database, DEF, netlist, parasitics, GDS,
+                   scan chain record and ``eco.rpt``
+``eco-signoff``    ``signoff/otc_eco.toml`` and the own checks on the ECO's views
+================== =====================================================================
+
+The ECO stage works on the signed-off database ``build/otc/final/otc.odb``
+in the following steps.
+
+1. Both synthesized netlists are simulated with the same 32,768 random
+   vectors on their registers, SRAM outputs and ports, which carry the same
+   names in both. A net that keeps its RTL name in both netlists and whose
+   values changed is patched, together with every net of the database that
+   has its old values or their inverse: the new cone drives those nets'
+   loads, so that the logic after them stays. A changed register, SRAM
+   input, clock gate enable or output port that the patches do not explain
+   is patched at a net of its old cone that, given the values of a net of
+   its new cone, gives it its new values. Ends whose cones differ in
+   structure only keep the database's logic. Random vectors prove nothing,
+   so the sign-off equivalence check of the ECO netlist against the
+   patched RTL's synthesis decides.
+2. The remaining new logic is copied from the new netlist down to
+   registers, SRAMs, ports and nets of the database with the same values
+   (those far from constant only). New registers become scan flops of the
+   same drive. Cells left without loads are removed.
+3. New cells are placed at the mean of the pins they reach and legalized
+   with every other cell locked. A new register is clocked from the nearest
+   leaf of its gated clock, and is stitched into the nearest chain of its
+   clock after the nearest flop, so the rest of the chain order is kept.
+4. Setup and hold are repaired at SS and FF in both modes on the changed
+   endpoints only. New cells, the cells at changed endpoints and the nets
+   that are new or have new pins may change, and nothing else.
+5. The changed nets and those of the cells next to new ones are routed
+   again. A detailed route that stops on a pin without access point is run a
+   second time with those pins' nets as well.
+6. Fill, views, parasitics and GDS are written by the frozen flow's final
+   scripts.
+
+3. Sign-off
+-----------
+
+``signoff/otc_eco.toml`` includes the locked limits of ``otc``. Its
+equivalence reference is the patched RTL's synthesis, and its bench is the
+patched copy's. The ``[frozen]`` table keeps the pins, their order, the
+outline and the placement of the signed-off database, with the cells that
+the change removes listed as exceptions. Those names come from ``eco.rpt`` of
+the run that the configuration was written for, and must be checked again
+after a new run.
+
+The project's own checks run on the ECO's views under the names
+``eco-check-floorplan``, ``eco-check-reset4``, ``eco-check-scan``,
+``eco-check-vt``, ``eco-check-clocks`` and ``eco-check-idle``, with the
+patched design description and the scan chain record that the ECO stage
+writes. The floorplan check reads the routed database, whose chains are
+stitched, so it is given the chain count of the package.

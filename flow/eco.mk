@@ -1,0 +1,191 @@
+# ------------------------------------------------------------------
+# eco.mk : late change on the signed-off otc database
+# ------------------------------------------------------------------
+
+.PHONY: eco-tree eco-synth eco eco-gds eco-signoff eco-own-checks \
+        eco-check-reset4 eco-check-scan eco-check-vt eco-check-clocks eco-check-idle
+
+# The patch and the folders can be given on the command line for trials
+ECO_PATCH       ?= eco/otc_eco.patch
+ECO_BUILD       ?= build/otc_eco
+ECO_START_ODB   ?= $(FINAL_ODB)
+ECO_START_SYNTH ?= $(SYNTH_NETLIST)
+
+ECO_TREE        := $(ECO_BUILD)/tree
+ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
+
+# ==================================================================
+# Patched copy of the committed tree
+# ==================================================================
+
+# The copy is made again when the patch or the committed tree changes.
+# Its design description names every file from the project's root, so
+# that synthesis and sign-off read the patched sources from here. The
+# bench runs from the root as well, so each run is given the copy's
+# case folder (+cases), which the patched bench reads.
+ECO_HEAD = $(shell git rev-parse 'HEAD^{tree}')
+ECO_MOVE = (.files, .inc, .bench.files, .bench.inc, .bench.data) |= map($$tree + .) \
+           | (.spec, .model) |= $$tree + . \
+           | .bench.plusargs |= map(. + " +cases=" + $$tree + "tests/cases/")
+
+eco-tree: $(ECO_DESIGN_JSON)
+
+$(ECO_BUILD)/tree.stamp: FORCE
+	@scripts/stamp.sh $@ $(ECO_PATCH) -- "$(ECO_HEAD)" '$(ECO_MOVE)'
+
+$(ECO_DESIGN_JSON): $(ECO_BUILD)/tree.stamp
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git archive --format=tar HEAD | tar -x -C $(ECO_TREE)
+	patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch --forward --batch < $(ECO_PATCH)
+	jq --arg tree $(ECO_TREE)/ '$(ECO_MOVE)' $(ECO_TREE)/design.json > $@
+
+# ==================================================================
+# Synthesis of the patched RTL
+# ==================================================================
+
+ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The same script and settings as the frozen synthesis, on the patched
+# sources only
+$(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DESIGN_JSON) FORCE
+	@scripts/stamp.sh $@ $$(jq -r '.files[]' $(ECO_DESIGN_JSON)) $(SYNTH_SCRIPT) \
+	  -- $(foreach name,$(SYNTH_ENV),"$(name)=$($(name))") "$(YOSYS_VERSION)" \
+	  "$$(jq -c '{top, files, inc}' $(ECO_DESIGN_JSON))" flatten
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
+	mkdir -p $(@D)
+	DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(@D) SYNTH_FLATTEN=1 \
+	  yosys -q -l $(@D)/synth.log -c $(SYNTH_SCRIPT)
+	@grep -E 'cells$$|Chip area' $(@D)/stat.txt
+
+# ==================================================================
+# Netlist edits, placement, repair and route on the routed database
+# ==================================================================
+
+ECO_START_SPEF   ?= $(FINAL_SPEF)
+ECO_START_CHAINS ?= $(CHAINS)
+ECO_THREADS      ?= 4
+
+ECO_OPENROAD    := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+ECO_OPENROAD_PY := openroad -python -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+ECO_DIR := $(ECO_BUILD)/eco
+ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
+
+ECO_INPUTS  = $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_SYNTH) $(ECO_START_CHAINS) \
+              $(ECO_SYNTH_NETLIST) $(SDC_FILES) flow/eco_netlist.py flow/eco.tcl
+
+# Both netlists are read by Yosys with the kit's cells as black boxes
+eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_verilog $(1); write_json $(2)'
+
+$(ECO_DIR)/eco.stamp: $(ECO_START_ODB) $(ECO_SYNTH_NETLIST) FORCE
+	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)"
+
+# A second attempt routes the nets again whose pins had no access point
+# in the first one, as the routed repair does
+$(ECO_ODB): $(ECO_DIR)/eco.stamp
+	mkdir -p $(@D)
+	$(call eco_json,$(ECO_START_SYNTH),$(@D)/start.json)
+	$(call eco_json,$(ECO_SYNTH_NETLIST),$(@D)/patched.json)
+	START_JSON=$(@D)/start.json ECO_JSON=$(@D)/patched.json INPUT_ODB=$(ECO_START_ODB) \
+	  CHAINS_IN=$(ECO_START_CHAINS) CHAINS_OUT=$(@D)/chains.json EDITS_TCL=$(@D)/edits.tcl \
+	  PLAN_JSON=$(@D)/plan.json \
+	  $(ECO_OPENROAD_PY) flow/eco_netlist.py 2>&1 | tee $(@D)/netlist.log
+	rm -f $(@D)/no_access.nets
+	for attempt in 1 2; do \
+	  INPUT_ODB=$(ECO_START_ODB) START_SPEF=$(ECO_START_SPEF) EDITS_TCL=$(@D)/edits.tcl \
+	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) ECO_LOG=$(@D)/eco_$$attempt.log \
+	    $(TIME) $(@D)/eco_$$attempt.time $(ECO_OPENROAD) -log $(@D)/eco_$$attempt.log flow/eco.tcl && exit 0; \
+	  test -s $(@D)/no_access.nets || exit 1; \
+	done; \
+	exit 1
+
+# ==================================================================
+# Fill, views and GDS, as for the frozen design
+# ==================================================================
+
+ECO_FINAL_DIR     := $(ECO_BUILD)/final
+ECO_FINAL_ODB     := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_FINAL_DEF     := $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/$(DESIGN).v
+ECO_FINAL_SPEF    := $(ECO_FINAL_DIR)/$(DESIGN).spef
+ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/$(DESIGN).gds
+ECO_CHAINS        := $(ECO_FINAL_DIR)/chains.json
+ECO_REPORT        := $(ECO_FINAL_DIR)/eco.rpt
+
+eco: $(ECO_REPORT)
+
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_DIR)/final.stamp: $(ECO_ODB) FORCE
+	@scripts/stamp.sh $@ $(ECO_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(REPAIR_KEYS)
+
+$(ECO_FINAL_ODB): $(ECO_FINAL_DIR)/final.stamp
+	mkdir -p $(@D)
+	cp $(ECO_DIR)/chains.json $(ECO_CHAINS)
+	INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO_FINAL_DEF) OUTPUT_NETLIST=$(ECO_FINAL_NETLIST) \
+	  OUTPUT_SPEF=$(ECO_FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(@D)/route.png REPORT_DIR=$(@D) \
+	  $(TIME) $(@D)/final.time $(ECO_OPENROAD) -log $(@D)/final.log flow/final.tcl
+
+$(ECO_FINAL_DIR)/gds.stamp: $(ECO_FINAL_ODB) FORCE
+	@scripts/stamp.sh $@ $(ECO_FINAL_DEF) $(LAYOUT_TECH) flow/stream_gds.py -- $(BACKEND_KEYS) "$(shell klayout -v)"
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/gds.stamp
+	INPUT_DEF=$(ECO_FINAL_DEF) OUTPUT_GDS=$@ \
+	  $(TIME) $(@D)/gds.time klayout -zz -r flow/stream_gds.py 2>&1 | tee $(@D)/gds.log
+
+# Cells added, removed, resized and moved against the start, nets
+# routed again, and timing before and after
+$(ECO_REPORT): $(ECO_FINAL_GDS) flow/eco_report.py
+	START_ODB=$(ECO_START_ODB) FINAL_ODB=$(ECO_FINAL_ODB) ECO_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
+	  OUTPUT=$@ $(ECO_OPENROAD_PY) flow/eco_report.py
+
+# ==================================================================
+# Sign-off and own checks on the ECO database
+# ==================================================================
+
+ECO_LOGS := $(ECO_BUILD)/logs
+
+# The own checks run their scripts on the ECO's views, with the
+# patched design description and a work folder of their own
+ECO_OWN_VARS := DESIGN_JSON=$(ECO_DESIGN_JSON) OWN_DIR=$(ECO_BUILD)/own_checks \
+                RESET4_NETLIST=$(ECO_FINAL_NETLIST) \
+                SCAN_ODB_IN=$(ECO_FINAL_ODB) SCAN_RECORD=$(ECO_CHAINS) \
+                VT_ODB=$(ECO_FINAL_ODB) \
+                CLOCK_ODB=$(ECO_FINAL_ODB) CLOCK_SPEF_SS=$(ECO_FINAL_SPEF) CLOCK_SPEF_FF=$(ECO_FINAL_SPEF) \
+                IDLE_NETLIST=$(ECO_FINAL_NETLIST) IDLE_SPEF=$(ECO_FINAL_SPEF)
+
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-reset4 eco-check-scan eco-check-vt \
+                  eco-check-clocks eco-check-idle
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+eco-check-reset4 eco-check-scan eco-check-vt eco-check-clocks eco-check-idle: eco-check-%: $(ECO_REPORT)
+	$(MAKE) --no-print-directory check-$* $(ECO_OWN_VARS)
+
+# The floorplan rules hold on the ECO database as on the placed one,
+# whose chains are stitched, so the settings are given the chain count
+ECO_SCAN_CHAINS = $(shell sed -nE 's/.*SCAN_CHAINS *= *([0-9]+);.*/\1/p' $(ECO_TREE)/rtl/otc_pkg.sv)
+
+eco-check-floorplan: $(ECO_REPORT)
+	sed -E 's/^SCAN_CHAINS( *)= *[0-9]+/SCAN_CHAINS\1= $(ECO_SCAN_CHAINS)/' flow/floorplan.mk \
+	  > $(ECO_BUILD)/floorplan.mk
+	$(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) \
+	  --placed $(ECO_FINAL_ODB) --settings $(ECO_BUILD)/floorplan.mk
+
+# SIGNOFF OPEN passes, since each of its misses stands in signoff/pending
+eco-signoff: $(ECO_REPORT)
+	mkdir -p $(ECO_LOGS)
+	status=0; \
+	signoff run signoff/otc_eco.toml -D eco_build=$(ECO_BUILD) -D eco_start=$(ECO_START_ODB) \
+	  -D func_sdc=$(FUNC_SDC) 2>&1 | tee $(ECO_LOGS)/signoff.log || status=1; \
+	tail -n 1 $(ECO_LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(ECO_LOGS)/$$check.log \
+	    || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

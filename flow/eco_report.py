@@ -1,0 +1,177 @@
+# ------------------------------------------------------------------
+# eco_report.py : otc late-change cells, nets and timing
+# ------------------------------------------------------------------
+
+import glob
+import json
+import os
+import re
+import sys
+
+import odb
+
+ECO_DIR = os.environ["ECO_DIR"]
+FINAL_DIR = os.environ["FINAL_DIR"]
+
+
+def fail(message):
+    sys.exit(f"eco_report: {message}")
+
+
+def cells(path):
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, path) is None:
+        fail(f"cannot read {path}")
+    block = database.getChip().getBlock()
+    found = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
+        found[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient())
+    units = block.getDbUnitsPerMicron()
+    odb.dbDatabase.destroy(database)
+    return found, units
+
+
+def flavourless(master):
+    return re.sub(r"_(R|L|SL)$", "", master)
+
+
+def read(path):
+    if not os.path.exists(path):
+        fail(f"{path} not found")
+    with open(path) as channel:
+        return channel.read()
+
+
+start, units = cells(os.environ["START_ODB"])
+final, _ = cells(os.environ["FINAL_ODB"])
+
+added = sorted(set(final) - set(start))
+removed = sorted(set(start) - set(final))
+resized, moved = [], []
+for name in sorted(set(start) & set(final)):
+    before, after = start[name], final[name]
+    if before[0] != after[0]:
+        resized.append((name, before[0], after[0]))
+    if before[1] != after[1] or before[2] != after[2]:
+        moved.append((name, before, after))
+
+plan = json.loads(read(os.path.join(ECO_DIR, "plan.json")))
+reasons = {}
+for line in read(os.path.join(ECO_DIR, "removed.txt")).splitlines():
+    name, master, reason = line.split("\t")
+    reasons[name] = reason
+rerouted = read(os.path.join(ECO_DIR, "rerouted.txt")).split()
+
+# The last attempt of the stage holds the figures
+logs = sorted(glob.glob(os.path.join(ECO_DIR, "eco_*.log")))
+if not logs:
+    fail(f"no stage log in {ECO_DIR}")
+stage = read(logs[-1])
+final_log = read(os.path.join(FINAL_DIR, "final.log"))
+
+lines = []
+out = lines.append
+
+out("ECO report of otc")
+out("")
+out(f"start database  {os.environ['START_ODB']}")
+out(f"final database  {os.environ['FINAL_ODB']}")
+out("")
+
+# ==================================================================
+# Summary
+# ==================================================================
+
+new_cells = set(item["name"] for item in plan["cells_new"])
+repair_cells = [name for name in added if name.replace("\\", "") not in new_cells]
+out("Summary")
+out(f"  cells added       {len(added):6d}  ({len(added) - len(repair_cells)} from the new netlist, "
+    f"{len(repair_cells)} by repair)")
+out(f"  cells removed     {len(removed):6d}")
+out(f"  cells resized     {len(resized):6d}")
+out(f"  cells moved       {len(moved):6d}")
+out(f"  nets rerouted     {len(rerouted):6d}")
+markers = re.findall(r"eco: (\d+) DRC markers", stage)
+out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the stage)")
+out(f"  registers new     {len(plan['registers_new']):6d}")
+out(f"  registers removed {len(plan['registers_removed']):6d}")
+out(f"  logic ends changed {len(plan['ends_changed']):5d}")
+out("")
+
+# ==================================================================
+# Timing
+# ==================================================================
+
+out("Timing (ps; start and repair on the start's parasitics with estimates for new nets,")
+out("final on the parasitics extracted from the final database)")
+pattern = re.compile(r"eco: (\S+ \S+)\s+(slow|fast) setup WNS\s+(\S+) ps\s+TNS\s+(\S+) ps\s+"
+                     r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
+out(f"  {'step':18s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>9s} {'hold TNS':>10s}")
+for found in pattern.findall(stage):
+    out(f"  {found[0]:18s} {found[1]:6s} {found[2]:>10s} {found[3]:>11s} {found[4]:>9s} {found[5]:>10s}")
+final_pattern = re.compile(r"final: (slow|fast) setup WNS\s+(\S+) ps\s+TNS\s+(\S+) ps\s+"
+                           r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
+for found in final_pattern.findall(final_log):
+    out(f"  {'final func':18s} {found[0]:6s} {found[1]:>10s} {found[2]:>11s} {found[3]:>9s} {found[4]:>10s}")
+out("")
+
+# ==================================================================
+# Cells
+# ==================================================================
+
+out("Logic ends with new logic")
+for item in plan["ends_changed"]:
+    out(f"  {item['end']}{'  (new register)' if item['new'] else ''}")
+out("")
+
+out("New registers: clock leaf and scan chain")
+chains = {item["register"]: item for item in plan["chains"]}
+for item in plan["clocks"]:
+    chain = chains.get(item["register"])
+    where = f"chain {chain['chain']} after {chain['after']}" if chain else "no chain"
+    out(f"  {item['register']}")
+    out(f"      clock {item['leaf']} ({item['clock']}, {item['sinks']} sinks, nearest {item['distance_um']} um)")
+    out(f"      scan  {where}")
+out("")
+
+out("Cells added")
+for name in added:
+    out(f"  {name:60s} {final[name][0]}")
+out("")
+
+out("Cells removed")
+for name in removed:
+    out(f"  {name:60s} {start[name][0]:28s} {reasons.get(name, 'not removed by the edits')}")
+out("")
+
+out("Cells resized")
+for name, before, after in resized:
+    out(f"  {name:60s} {before} to {after}")
+out("")
+
+# Unchanged cells are locked while new ones are legalized, so a moved
+# start cell is a fault of the stage
+out("Cells moved")
+for name, before, after in moved:
+    out(f"  {name:60s} ({before[1][0] / units:.3f}, {before[1][1] / units:.3f}) {before[2]} to "
+        f"({after[1][0] / units:.3f}, {after[1][1] / units:.3f}) {after[2]}")
+out("")
+
+# The removed cells are exceptions to the frozen placement of sign-off
+out("Frozen placement exceptions of this run, for signoff/otc_eco.toml")
+names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed)
+out(f"  except = [{names}]")
+out("")
+
+out("Nets rerouted")
+for name in rerouted:
+    out(f"  {name}")
+
+with open(os.environ["OUTPUT"], "w") as channel:
+    channel.write("\n".join(lines) + "\n")
+
+print(f"eco_report: {len(added)} cells added, {len(removed)} removed, {len(resized)} resized, "
+      f"{len(moved)} moved, {len(rerouted)} nets rerouted")
