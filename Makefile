@@ -91,12 +91,12 @@ early: $(PLACE_ODB)
 
 ci: check-bench early check-floorplan
 
-# The hand-off views, the whole sign-off run and the own checks all
-# run, and the target fails if any of them failed. SIGNOFF OPEN passes, since each of its
-# misses stands in signoff/pending.
+# Both designs are built to GDS and views, both sign-off runs and every
+# own check run, and the target fails if any of them failed. SIGNOFF OPEN
+# passes, since each of its misses stands in signoff/pending.
 OWN_CHECKS := check-floorplan check-reset4 check-scan check-vt check-clocks check-idle
 
-signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS)
+signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS) $(ECO_REPORT) $(ECO_VIEWS)
 	mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/otc.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
@@ -105,4 +105,5 @@ signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS)
 	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(LOGS)/$$check.log \
 	    || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -68,7 +68,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 
 ECO_START_SPEF   ?= $(FINAL_SPEF)
 ECO_START_CHAINS ?= $(CHAINS)
-ECO_THREADS      ?= 4
+ECO_THREADS      ?= $(NUM_THREADS)
 
 ECO_OPENROAD    := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_OPENROAD_PY := openroad -python -no_init -no_splash -exit -threads $(ECO_THREADS)
