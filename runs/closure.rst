@@ -1,0 +1,66 @@
+Run 22: reset timing change and closure
+=======================================
+
+1. What changed since run 21
+----------------------------
+
+Run 22 is a whole ``make`` from an empty build folder on a clean clone of
+commit 964010e (flow stages), at ``NUM_THREADS=8``. Against run 21 it holds
+the following changes:
+
+- both resets timed against ``axi_clk``, with the core reset's pin register
+  on ``axi_clk`` and one ``core_clk`` register after it (commit 3b7410d);
+- the port budgets' reference registers chosen after the parasitics in every
+  routed stage and at global route (``flow_signoff.rst``);
+- clock leaves split by span (``clock_split.rst``);
+- routed nets over their slew limit buffered in the routed repair stage, hold
+  repaired there with a 12 ps margin, and the neighbours' nets routed again
+  only after a DRT-1231 stop.
+
+2. Stages
+---------
+
+The following table gives each stage's own closing lines (SS setup, FF hold,
+functional mode, after the stage's repairs).
+
+==============  ==========  ========  ========  =================================
+Stage           Setup (ps)  Hold (ps) Time (s)  Note
+==============  ==========  ========  ========  =================================
+placement       -24.5       +14.3               ideal clocks, 55,134 cells
+clock tree      +11.7       +4.7      360       105 clock gates
+global route    +9.6        +2.4      2,510     overflow 0
+detailed route                        5,097     28.2 GB, 21,439 to 0 violations
+==============  ==========  ========  ========  =================================
+
+At global route the ``axi_clk`` port registers came out up to 46.6 ps early
+against the mean arrival (49 over the flow's 40 ps target, against the
+specification's 55.6 ps), and the worst register clock pin slewed 143.9 ps at
+SS on the estimate (25 pins over 70 ps).
+
+3. Routed repair
+----------------
+
+On the extracted parasitics of the routed database the repair stage read:
+
+.. code-block:: text
+
+   repair: routed         slow setup WNS    17.9 ps  TNS        0.0 ps  hold WNS    22.8 ps
+   repair: routed         fast setup WNS   221.1 ps  TNS        0.0 ps  hold WNS    -9.5 ps  TNS   -213.8 ps
+   repair: routed 2 pins over their slew limit
+   slew_buffers: net u_build.u_trace_buffer.g_entry\[22\].u_main_gate.enable, 1 of 1 loads behind slew_buffer_1
+   slew_buffers: net net8965, 1 of 1 loads behind slew_buffer_2
+   [INFO RSZ-0032] Inserted 752 hold buffers.
+   repair: func repaired  fast setup WNS   221.1 ps  TNS        0.0 ps  hold WNS    12.0 ps  TNS      0.0 ps
+   repair: 768 cells new, moved or resized, 1494 nets to route again, 726 wires removed
+
+The reset input no longer limits setup. The first attempt routed only the
+changed cells' nets and stopped in its detailed route's second optimization
+pass, 47 minutes in (2,830 s, 31.0 GB), on two cells that it had not changed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_build.intake_pc\[108\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_build.u_annotator.writer_pos\[2\]\[2\]_reg/SI does not have access point
+
+The second attempt routed those two nets again as well, with the nets of the
+changed cells' neighbours.
