@@ -175,17 +175,21 @@ $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
 
 # A later attempt routes the nets again whose pins had no access point
 # in an earlier one, and the nets of the changed cells' neighbours
-# (flow/repair.tcl)
+# (flow/repair.tcl). The pins found stay for as long as the routed
+# database does, so a stage stopped and started again keeps them, and an
+# attempt that finds no new pin ends the stage, since it would only
+# repeat itself.
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	rm -f $(@D)/no_access.nets
+	[ $(@D)/no_access.pins -nt $(ROUTE_ODB) ] || rm -f $(@D)/no_access.pins
 	for attempt in 1 2 3; do \
+	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
 	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
-	  test -s $(@D)/no_access.nets || exit 1; \
+	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1
 

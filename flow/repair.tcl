@@ -232,7 +232,7 @@ proc neighbour_cells {changed margin} {
     return $found
 }
 
-set no_access_file $report_dir/no_access.nets
+set no_access_file $report_dir/no_access.pins
 set neighbours {}
 if {[file exists $no_access_file]} {
     set neighbours [neighbour_cells $changed_cells [$block getDbUnitsPerMicron]]
@@ -256,19 +256,22 @@ dict for {name _} $neighbours {
 }
 puts "repair: [dict size $neighbours] cells next to changed ones, $added of their nets added"
 
-# Nets whose pins had no access point in an earlier attempt
+# Pins that had no access point in an earlier attempt. They are kept by
+# pin, since the repairs may give a pin another net.
 if {[file exists $no_access_file]} {
     set channel [open $no_access_file]
-    foreach name [split [string trim [read $channel]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "repair: no net $name from $no_access_file"
+    foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"
+            || [set net [$iterm getNet]] eq "NULL"} {
+            error "repair: pin $pin from $no_access_file is on no net"
         }
+        set name [$net getName]
         if {![dict exists $dirty_names $name]} {
             dict set dirty_names $name 1
             lappend dirty $net
         }
-        puts "repair: net $name routed again, its pin had no access point before"
+        puts "repair: net $name routed again, its pin $pin had no access point before"
     }
     close $channel
 }
@@ -300,9 +303,10 @@ puts "repair: $congested congested places after the incremental global route"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# On a pin without access point the router stops. The nets of such pins
-# go to a file, from which the next attempt (flow/backend.mk) routes them
-# again as well.
+# On a pin without access point the router stops. Such pins go to a
+# file, from which the next attempt (flow/backend.mk) routes their nets
+# again as well. The log may not hold the router's last lines yet, so
+# the error message is read too.
 if {[catch {
     detailed_route \
         -droute_end_iter      $::env(DRT_END_ITERATION) \
@@ -311,25 +315,18 @@ if {[catch {
         -verbose              1
 } message]} {
     set channel [open $::env(REPAIR_LOG)]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    set text    "[read $channel]\n$message"
     close $channel
-    set nets {}
-    foreach {line pin} $pins {
-        # The log keeps the escapes of the database's names
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [file tail $pin]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
+    # The log keeps the escapes of the database's names
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
     }
-    if {[llength $nets] > 0} {
+    if {[llength $pins] > 0} {
         set channel [open $no_access_file a]
-        puts $channel [join [lsort -unique $nets] "\n"]
+        puts $channel [join [lsort -unique $pins] "\n"]
         close $channel
-        puts "repair: [llength $nets] nets with pins without access point written to $no_access_file"
+        puts "repair: [llength [lsort -unique $pins]] pins without access point written to $no_access_file"
     }
     error "repair: detailed route stopped: $message"
 }
