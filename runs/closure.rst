@@ -63,4 +63,18 @@ pass, 47 minutes in (2,830 s, 31.0 GB), on two cells that it had not changed:
    [ERROR DRT-1231] Pin u_build.u_annotator.writer_pos\[2\]\[2\]_reg/SI does not have access point
 
 The second attempt routed those two nets again as well, with the nets of the
-changed cells' neighbours.
+changed cells' neighbours (6,417 nets in all), and stopped in the same pass,
+42 minutes in, on a third cell:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_build.u_trace_buffer.entry_main\[999\]_reg/SI does not have access point
+
+It wrote no new net for the third attempt, because the log did not yet hold
+the router's last lines when the stage read it, so the third attempt would
+have repeated the second. It was stopped. The stage now keeps such pins by
+pin, reads them from the router's error message as well, keeps them while the
+routed database stays the same, and ends when an attempt finds no new pin
+(commit 43249d8). The three pins above were written by hand into the stage's
+pin file from the two logs, as the stage would have written them, and the
+stage was started again on the same routed database.
