@@ -78,3 +78,17 @@ routed database stays the same, and ends when an attempt finds no new pin
 (commit 43249d8). The three pins above were written by hand into the stage's
 pin file from the two logs, as the stage would have written them, and the
 stage was started again on the same routed database.
+
+The restarted stage routed the 6,418 nets clean in one attempt (3,371 s,
+30.8 GB peak, 9,343 to 0 violations, 0 unrouted nets). SLVT recovery and the
+final stage then read:
+
+.. code-block:: text
+
+   recover: 53 SLVT cells to RVT or LVT, 16 kept
+   final: slow setup WNS    10.8 ps  TNS        0.0 ps  hold WNS    23.4 ps  TNS      0.0 ps
+   final: fast setup WNS   219.4 ps  TNS        0.0 ps  hold WNS     3.6 ps  TNS      0.0 ps
+
+The reroute of the 6,418 nets took 8.4 ps of the 12 ps hold margin at FF
+(run 21: 7.8 ps of 5 ps, on 5,963 nets). Design area 26,787 um2 (59% of the
+core).
