@@ -36,6 +36,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 20   D, 55,070 cells  308.34 x 154.17  global rt  -97.9     -97.9      -2.8       0         0    not read      `routed_repair.rst`_
 20b  D, 55,070 cells  308.34 x 154.17  global rt  -108.5    not read   +1.9       0                            `routed_repair.rst`_
 21   D, 55,070 cells  308.34 x 154.17  signoff    -54.8     -54.8      -2.8       0         0    26,774 (59%)  `routed_repair.rst`_
+22   E, 55,116 cells  308.34 x 154.17  signoff    +10.8     0.0        +3.6       0         0    26,787 (59%)  `closure.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -82,6 +83,12 @@ All three are recorded in ``routed_repair.rst``.
 The floorplan check and the checks of the placement stage were each seen to
 fail on damaged inputs (``place_checks.rst``).
 
+Run 22 is netlist E, the RTL with both resets timed against ``axi_clk``
+(commit 3b7410d), built from an empty build folder on a clean clone. Its
+figures are sign-off's: setup at SS, hold at FF, both in both modes. Its
+routed repair stopped twice on DRT-1231 and was started again by hand with
+the pins that the stops named (``closure.rst``).
+
 .. _place_scan_enable.rst: place_scan_enable.rst
 .. _place_outline.rst: place_outline.rst
 .. _place_freeze.rst: place_freeze.rst
@@ -91,3 +98,6 @@ fail on damaged inputs (``place_checks.rst``).
 .. _route.rst: route.rst
 .. _clock_vt.rst: clock_vt.rst
 .. _routed_repair.rst: routed_repair.rst
+.. _closure.rst: closure.rst
+.. _flow_signoff.rst: flow_signoff.rst
+.. _clock_split.rst: clock_split.rst

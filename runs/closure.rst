@@ -92,3 +92,55 @@ final stage then read:
 The reroute of the 6,418 nets took 8.4 ps of the 12 ps hold margin at FF
 (run 21: 7.8 ps of 5 ps, on 5,963 nets). Design area 26,787 um2 (59% of the
 core).
+
+4. Sign-off
+-----------
+
+``signoff run signoff/otc.toml --record`` on run 22's build (commit ae76104,
+with ``signoff/pending`` empty) passed 27 checks and failed one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 73.347 ps (at most 60), u_build.armed_pc[29]_reg/CLK; 10 of 11419 pins over
+         fail slew/shift/TT: 73.347 ps (at most 60), u_build.armed_pc[29]_reg/CLK; 10 of 11419 pins over
+   figures: ... synth_cells=55116 ... setup_slack_ns=0.010792 hold_slack_ns=0.003607 timed_endpoints=50006
+
+The port registers stayed within the skew limit (``core_clk`` at SS
+47.1 ps of 55.6, ``axi_clk`` 41.2 ps). The two clock slew rows went to
+``signoff/pending`` (commit 7532b4c), and the figures to ``runs/signoff.csv``.
+The own checks on the final database:
+
+=================  ======================================================
+Check              Result
+=================  ======================================================
+floorplan          PASS, utilization 53.53%, 11,419 scan flops
+four-state reset   PASS, 6,120 samples over 408 cycles
+scan shift         PASS, 16 chains, 11,419 flops, longest 728
+SLVT share         PASS, 1,949 of 67,559 cells (2.9%)
+clock report       PASS; core_clk at SS 515.5 ps mean insertion, skew
+                   158.8 ps, 13 to 17 levels, 16 pins over 60 ps
+idle power         PASS, 1.015 of 8.034 mW (12.6%), TT, final SPEF
+=================  ======================================================
+
+Against run 21 the clock pins over 60 ps at TT fell from 224 to 10, the
+reset input and the FF hold misses are gone, and the data slew misses are
+gone. The ten pins left over were not read.
+
+A second pass on the same build at commit 7532b4c, with those rows pending,
+gave the verdict:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN otc (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+5. Not done
+-----------
+
+The late change's ECO stage was not run on run 22's database: the routed
+repair's two stops took the time it needed (about 90 minutes with its
+detailed route). The ECO stage has run only on stand-in databases from run
+21, none of them through a complete detailed route.
