@@ -2,7 +2,7 @@
 # backend.mk : scan stitch, clock tree, routing and GDS of otc
 # ------------------------------------------------------------------
 
-.PHONY: scan cts grt route repair recover final gds
+.PHONY: scan cts grt route repair recover leaves final gds
 
 # Wall time and peak memory of each tool run, for the runs table
 TIME = /usr/bin/time -f '%e s, %M kB peak' -o
@@ -222,6 +222,42 @@ $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================
+# Clock leaves on the routed database
+# ==================================================================
+
+# Clock pin slew in ps at TT above which a leaf buffer moves to its
+# registers, under the 60 ps that sign-off allows (flow/clock_leaves.tcl).
+# The stage's settings stamp it and the later stages only.
+CLOCK_PIN_SLEW_TARGET := 55
+
+LEAVES_ENV  := CLOCK_PIN_SLEW_TARGET LIBS_TT
+export $(LEAVES_ENV)
+LEAVES_KEYS  = $(RECOVER_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))")
+
+LEAVES_DIR := $(BUILD)/leaves
+LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
+
+leaves: $(LEAVES_ODB)
+
+# The recovery swaps flavours only, so its input's parasitics serve
+$(LEAVES_DIR)/leaves.stamp: $(RECOVER_ODB) FORCE
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(RECOVER_DIR)/routed.spef $(SDC_FILES) $(RCX_RULES) \
+	  flow/clock_leaves.tcl -- $(LEAVES_KEYS)
+
+# Attempts as in the routed repair
+$(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
+	mkdir -p $(@D)
+	[ $(@D)/no_access.pins -nt $(RECOVER_ODB) ] || rm -f $(@D)/no_access.pins
+	for attempt in 1 2 3; do \
+	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
+	  INPUT_ODB=$(RECOVER_ODB) ROUTED_SPEF=$(RECOVER_DIR)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	    LEAVES_LOG=$(@D)/leaves_$$attempt.log \
+	    $(TIME) $(@D)/leaves_$$attempt.time $(OPENROAD) -log $(@D)/leaves_$$attempt.log flow/clock_leaves.tcl && exit 0; \
+	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
+	done; \
+	exit 1
+
+# ==================================================================
 # Fill, views and picture
 # ==================================================================
 
@@ -234,12 +270,12 @@ ROUTE_PICTURE := runs/route.png
 
 final: $(FINAL_ODB)
 
-$(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
+$(FINAL_DIR)/final.stamp: $(LEAVES_ODB) FORCE
+	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(LEAVES_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	INPUT_ODB=$(LEAVES_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(ROUTE_PICTURE) REPORT_DIR=$(@D) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(TIME) $(@D)/final.time $(OPENROAD) -gui -log $(@D)/final.log flow/final.tcl

@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------
+# clock_leaves.tcl : leaf buffers moved to their registers
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Kit, database and constraints
+# ==================================================================
+
+# Sign-off reads clock pin slew at the typical corner, so this stage
+# reads that corner only
+foreach lib [concat $::env(LIBS_TT) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+read_db $::env(INPUT_ODB)
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+if {![grt::have_routes]} {
+    error "leaves: the database holds no global route"
+}
+
+read_spef $::env(ROUTED_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# ==================================================================
+# Leaves over the slew target
+# ==================================================================
+
+# Worst clock pin slew of each register's clock net, in ps
+proc leaf_slews {} {
+    set worst {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set name  [get_full_name $net]
+        set slew  [get_property $pin slew_max]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    return $worst
+}
+
+proc report_leaves {label slews} {
+    set over 0
+    set highest 0
+    dict for {name slew} $slews {
+        if {$slew > $::env(CLOCK_PIN_SLEW_TARGET)} {
+            incr over
+        }
+        set highest [expr {max($highest, $slew)}]
+    }
+    puts [format "leaves: %-7s %d clock nets, %d over %s ps at TT, worst %.1f ps" \
+        $label [dict size $slews] $over $::env(CLOCK_PIN_SLEW_TARGET) $highest]
+}
+
+set slews [leaf_slews]
+report_leaves "routed" $slews
+
+# Dummy loads that balance the tree drive nothing
+proc is_dummy {inst} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The tree stage leaves a buffer in place when it keeps a group of its
+# registers after a split, or when one of its registers is on a port
+# path. Where such a buffer stands far from its registers, their clock
+# pins slew (run 22: 73.3 ps at TT, 47.7 um away). Each leaf over the
+# target moves its buffer to the centre of its registers, on the same
+# input net, so that the leaf's wire is short and the level count stays.
+# The leaf's dummy loads go with it and keep its load.
+set moved {}
+dict for {name slew} $slews {
+    if {$slew <= $::env(CLOCK_PIN_SLEW_TARGET)} {
+        continue
+    }
+    set net    [$block findNet $name]
+    set driver ""
+    set dummies {}
+    set x_sum  0
+    set y_sum  0
+    set count  0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {[is_dummy $inst]} {
+            lappend dummies $inst
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "leaves: $name is over the target and has no buffer to move"
+    }
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $x $y
+    dict set moved [$driver getName] 1
+    foreach dummy $dummies {
+        $dummy setLocation $x $y
+        dict set moved [$dummy getName] 1
+    }
+    puts [format "leaves: %s (%s, %.1f ps) moved %.1f um to its %d registers" \
+        [$driver getName] $name $slew \
+        [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] $count]
+}
+
+if {[dict size $moved] == 0} {
+    write_db $::env(OUTPUT_ODB)
+    exit
+}
+
+# ==================================================================
+# Placement of the moved buffers
+# ==================================================================
+
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==================================================================
+# Route of the moved buffers' nets
+# ==================================================================
+
+# Pins without access point in an earlier attempt, as in the routed
+# repair (flow/backend.mk)
+set dirty {}
+dict for {name _} $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
+set no_access_file $report_dir/no_access.pins
+if {[file exists $no_access_file]} {
+    set channel [open $no_access_file]
+    foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"
+            || [set net [$iterm getNet]] eq "NULL"} {
+            error "leaves: pin $pin from $no_access_file is on no net"
+        }
+        dict set dirty [$net getName] 1
+        puts "leaves: net [$net getName] routed again, its pin $pin had no access point before"
+    }
+    close $channel
+}
+
+foreach name [dict keys $dirty] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "leaves: [dict size $dirty] nets to route again: [lsort [dict keys $dirty]]"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+if {[catch {
+    detailed_route \
+        -droute_end_iter      $::env(DRT_END_ITERATION) \
+        -output_drc           $report_dir/drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose              1
+} message]} {
+    set channel [open $::env(LEAVES_LOG)]
+    set text    "[read $channel]\n$message"
+    close $channel
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {[llength $pins] > 0} {
+        set channel [open $no_access_file a]
+        puts $channel [join [lsort -unique $pins] "\n"]
+        close $channel
+        puts "leaves: [llength [lsort -unique $pins]] pins without access point written to $no_access_file"
+    }
+    error "leaves: detailed route stopped: $message"
+}
+
+set markers 0
+if {[file exists $report_dir/drc.rpt]} {
+    set channel [open $report_dir/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "leaves: $markers DRC markers"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "leaves: $unrouted unrouted signal nets"
+if {$unrouted > 0} {
+    error "leaves: $unrouted signal nets have no wire"
+}
+
+# ==================================================================
+# Slew after the move
+# ==================================================================
+
+# The flow's own extraction, as a check of the move. Sign-off's
+# parasitics decide.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $report_dir/moved.spef
+read_spef $report_dir/moved.spef
+report_leaves "moved" [leaf_slews]
+
+write_db $::env(OUTPUT_ODB)
