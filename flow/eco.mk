@@ -70,6 +70,12 @@ ECO_START_SPEF   ?= $(FINAL_SPEF)
 ECO_START_CHAINS ?= $(CHAINS)
 ECO_THREADS      ?= $(NUM_THREADS)
 
+# Delay buffers in front of a changed endpoint that the hold repair
+# leaves short, at most this many each (flow/eco.tcl)
+ECO_HOLD_BUFFER  := BUFx2_ASAP7_75t_R
+ECO_HOLD_STEPS   := 4
+export ECO_HOLD_BUFFER ECO_HOLD_STEPS
+
 ECO_OPENROAD    := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_OPENROAD_PY := openroad -python -no_init -no_splash -exit -threads $(ECO_THREADS)
 
@@ -83,7 +89,8 @@ ECO_INPUTS  = $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_SYNTH) $(ECO_START_
 eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_verilog $(1); write_json $(2)'
 
 $(ECO_DIR)/eco.stamp: $(ECO_START_ODB) $(ECO_SYNTH_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)"
+	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)" \
+	  "ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)" "ECO_HOLD_STEPS=$(ECO_HOLD_STEPS)"
 
 # A second attempt routes the nets again whose pins had no access point
 # in the first one, as the routed repair does

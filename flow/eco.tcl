@@ -389,17 +389,63 @@ proc report_ends {label} {
 report_corners "changed func"
 report_ends "changed func"
 
+# The hold repair stops with RSZ-3009 where it picks a net none of whose
+# loads may change (run 23: an inverter three cells ahead of a new scan
+# flop's SI pin). Whatever it leaves gets delay buffers in front of the
+# changed endpoints, one at a time, while setup keeps its margin.
+set hold_buffers 0
+proc repair_hold {} {
+    if {[catch {
+        repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+            -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    } message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+
+    set margin $::env(ROUTE_HOLD_MARGIN)
+    foreach {name pin} $::end_pins {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $margin || $setup < $::env(SETUP_MARGIN) + $margin - $hold} {
+                break
+            }
+            set index $::hold_buffers
+            if {[catch {
+                insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            } message]} {
+                puts "eco: no delay buffer in front of $name: $message"
+                break
+            }
+            incr ::hold_buffers
+        }
+    }
+    puts "eco: $::hold_buffers delay buffers in front of changed endpoints"
+}
+
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 report_corners "repaired func"
 report_ends "repaired func"
 
 read_shift_sdc
 report_corners "changed shift"
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 report_corners "repaired shift"
 report_ends "repaired shift"
+
+# The delay buffers take setup slack from their endpoints
+read_sdc $::env(FUNC_SDC)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+report_corners "setup again"
 
 foreach inst $held_cells {
     $inst setDoNotTouch 0

@@ -10,11 +10,10 @@ import sys
 from pathlib import Path
 
 from gate_models import (ROOT, ICG_MODEL, CheckError, bus_ports, fail, first_error, kit, need,
-                         netlist_models, read_design, run, sram_models)
+                         netlist_models, package_file, read_design, run, sram_models)
 
 NAME = "check_reset4"
 BENCH = ROOT / "tb" / "otc_reset4_tb.sv"
-PACKAGE = ROOT / "rtl" / "otc_pkg.sv"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", default=str(ROOT / "design.json"))
@@ -62,7 +61,7 @@ def main():
 
     if args.netlist:
         netlist = bus_ports(need(args.netlist), work)
-        sources = netlist_models(design, netlist, work) + [need(PACKAGE), netlist] + bench
+        sources = netlist_models(design, netlist, work) + [package_file(design), netlist] + bench
         log = work / "iverilog.log"
         if compile_icarus(sources, "otc_reset4_tb", image, log) != 0:
             raise CheckError(f"Icarus cannot compile the netlist: {first_error(log)}")
@@ -79,7 +78,7 @@ def main():
                   "so a plain Verilog copy from read_slang is simulated")
             plain = plain_copy(design, work)
             log = work / "iverilog_plain.log"
-            if compile_icarus(models + [need(PACKAGE), plain] + bench, "otc_reset4_tb", image, log) != 0:
+            if compile_icarus(models + [package_file(design), plain] + bench, "otc_reset4_tb", image, log) != 0:
                 raise CheckError(f"Icarus cannot compile the plain copy: {first_error(log)}")
             source = "RTL as plain Verilog from read_slang"
 

@@ -9,12 +9,11 @@ import re
 import shutil
 from pathlib import Path
 
-from gate_models import (ROOT, CheckError, bus_ports, fail, first_error, need,
-                         netlist_models, read_design, run)
+from gate_models import (ROOT, CheckError, bus_ports, fail, first_error, need, netlist_models,
+                         package_file, read_design, run)
 
 NAME = "check_scan"
 BENCH = ROOT / "tb" / "otc_scan_tb.sv"
-PACKAGE = ROOT / "rtl" / "otc_pkg.sv"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--chains", default=str(ROOT / "build" / "otc" / "scan" / "chains.json"))
@@ -27,15 +26,16 @@ parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
 
 
-def chain_count():
-    match = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", need(PACKAGE).read_text())
+def chain_count(design):
+    package = package_file(design)
+    match = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", package.read_text())
     if not match:
-        raise CheckError(f"no SCAN_CHAINS in {PACKAGE}")
+        raise CheckError(f"no SCAN_CHAINS in {package}")
     return int(match.group(1))
 
 
 # The stitch record gives each chain's order and inversions
-def read_chains(path):
+def read_chains(path, design):
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"{path} not found, so the chains are unknown (is the design stitched?)")
@@ -49,7 +49,7 @@ def read_chains(path):
             raise CheckError(f"chain {chain['index']} has length {chain['length']} "
                              f"but lists {len(chain['flops'])} flops")
         chains[chain["index"]] = chain
-    expected = chain_count()
+    expected = chain_count(design)
     if sorted(chains) != list(range(expected)):
         raise CheckError(f"{path} has chains {sorted(chains)}, expected 0 to {expected - 1}")
     return chains
@@ -73,7 +73,7 @@ def scan_flops(netlist):
 
 def main():
     design = read_design(args.design)
-    chains = read_chains(args.chains)
+    chains = read_chains(args.chains, design)
     work = Path(args.work)
     if work.exists():
         shutil.rmtree(work)
@@ -100,7 +100,7 @@ def main():
     # Compile and shift
     # ==================================================================
 
-    sources = netlist_models(design, netlist, work) + [need(PACKAGE), netlist, need(BENCH)]
+    sources = netlist_models(design, netlist, work) + [package_file(design), netlist, need(BENCH)]
     image = work / "scan.vvp"
     log = work / "iverilog.log"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "otc_scan_tb"]

@@ -43,6 +43,15 @@ def need(path):
     return path
 
 
+# The package is the design description's, so that a patched copy of the
+# tree is checked with its own
+def package_file(design):
+    found = [path for path in design.get("files", []) if Path(path).name.endswith("_pkg.sv")]
+    if len(found) != 1:
+        raise CheckError(f"the design description names {len(found)} packages, not one")
+    return need(ROOT / found[0])
+
+
 # A tool that runs too long is stopped with its children (Verilator
 # starts make and the compiler), so nothing is left behind
 def run(command, log, timeout, cwd=ROOT, env=None):

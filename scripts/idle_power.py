@@ -10,11 +10,10 @@ import shutil
 from pathlib import Path
 
 from gate_models import (ROOT, CheckError, bus_ports, fail, first_error, liberty_files,
-                         macro_liberty, need, netlist_models, read_design, run)
+                         macro_liberty, need, netlist_models, package_file, read_design, run)
 
 NAME = "check_idle"
 IDLE_BENCH = ROOT / "tb" / "otc_reset4_tb.sv"
-PACKAGE = ROOT / "rtl" / "otc_pkg.sv"
 POWER_TCL = ROOT / "scripts" / "idle_power.tcl"
 
 parser = argparse.ArgumentParser()
@@ -156,7 +155,7 @@ def main():
 
     # full load: the project bench's workload run
     full_saif = work / "workload.saif"
-    sources = models + [need(PACKAGE), netlist] + [need(ROOT / path) for path in bench["files"]]
+    sources = models + [package_file(design), netlist] + [need(ROOT / path) for path in bench["files"]]
     sources.append(wrapper(work, bench["top"], full_saif))
     binary = verilate("workload", "otc_activity", sources, bench.get("inc") or [], timescale, work)
     plusargs = runs[0].split() + [f"+period_ns={period}"]
@@ -164,7 +163,7 @@ def main():
 
     # idle: clocks running after reset and the profiler clear, no traffic
     idle_saif = work / "idle.saif"
-    sources = models + [need(PACKAGE), netlist, need(IDLE_BENCH)]
+    sources = models + [package_file(design), netlist, need(IDLE_BENCH)]
     binary = verilate("idle", "otc_reset4_tb", sources, [], timescale, work)
     plusargs = [f"+idle_cycles={args.idle_cycles}", f"+activity={idle_saif}", f"+period_ns={period}"]
     simulate("idle", binary, "otc_reset4_tb", plusargs, idle_saif, work, r"RESET4 PASS")
