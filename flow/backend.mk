@@ -141,6 +141,46 @@ $(ROUTE_ODB): $(ROUTE_DIR)/route.stamp
 	  $(TIME) $(@D)/drt.time $(OPENROAD) -log $(@D)/drt.log flow/drt.tcl
 
 # ==================================================================
+# Clock leaves on the routed database
+# ==================================================================
+
+# Clock pin slew in ps at TT above which a leaf buffer moves to its
+# registers, under the 60 ps that sign-off allows (flow/clock_leaves.tcl).
+# The stage comes before the routed repair, since the moves change clock
+# arrivals and the hold repair must see them (run 23 moved two leaves
+# after it and missed hold by 30.3 ps at FF). Its settings stamp it and
+# the later stages only, so that a change here keeps the route.
+CLOCK_PIN_SLEW_TARGET := 55
+
+LEAVES_ENV  := CLOCK_PIN_SLEW_TARGET LIBS_TT RCX_RULES
+export $(LEAVES_ENV)
+LEAVES_KEYS  = $(BACKEND_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))")
+
+LEAVES_DIR := $(BUILD)/leaves
+LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
+
+leaves: $(LEAVES_ODB)
+
+$(LEAVES_DIR)/leaves.stamp: $(ROUTE_ODB) FORCE
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl \
+	  -- $(LEAVES_KEYS)
+
+# Attempts as in the routed repair
+$(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
+	mkdir -p $(@D)
+	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	[ $(@D)/no_access.pins -nt $(ROUTE_ODB) ] || rm -f $(@D)/no_access.pins
+	for attempt in 1 2 3; do \
+	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
+	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	    LEAVES_LOG=$(@D)/leaves_$$attempt.log \
+	    $(TIME) $(@D)/leaves_$$attempt.time $(OPENROAD) -log $(@D)/leaves_$$attempt.log flow/clock_leaves.tcl && exit 0; \
+	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
+	done; \
+	exit 1
+
+# ==================================================================
 # Hold and slew repair on the routed database
 # ==================================================================
 
@@ -163,15 +203,15 @@ SLVT_PORT_HOLD_FLOOR := 1
 
 REPAIR_ENV  := REPAIR_SLEW_MARGIN REPAIR_HOLD_MARGIN SLEW_BUFFER_CELL SLVT_PORTS SLVT_PORT_HOLD_FLOOR RCX_RULES
 export $(REPAIR_ENV)
-REPAIR_KEYS  = $(BACKEND_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
+REPAIR_KEYS  = $(LEAVES_KEYS) $(foreach name,$(REPAIR_ENV),"$(name)=$($(name))")
 
 REPAIR_DIR := $(BUILD)/repair
 REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 
 repair: $(REPAIR_ODB)
 
-$(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
+$(REPAIR_DIR)/repair.stamp: $(LEAVES_ODB) FORCE
+	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
 
 # A later attempt routes the nets again whose pins had no access point
 # in an earlier one, and the nets of the changed cells' neighbours
@@ -181,12 +221,12 @@ $(REPAIR_DIR)/repair.stamp: $(ROUTE_ODB) FORCE
 # repeat itself.
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	INPUT_ODB=$(LEAVES_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	[ $(@D)/no_access.pins -nt $(ROUTE_ODB) ] || rm -f $(@D)/no_access.pins
 	for attempt in 1 2 3; do \
 	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
-	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	  INPUT_ODB=$(LEAVES_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
 	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
 	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
@@ -222,42 +262,6 @@ $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================
-# Clock leaves on the routed database
-# ==================================================================
-
-# Clock pin slew in ps at TT above which a leaf buffer moves to its
-# registers, under the 60 ps that sign-off allows (flow/clock_leaves.tcl).
-# The stage's settings stamp it and the later stages only.
-CLOCK_PIN_SLEW_TARGET := 55
-
-LEAVES_ENV  := CLOCK_PIN_SLEW_TARGET LIBS_TT
-export $(LEAVES_ENV)
-LEAVES_KEYS  = $(RECOVER_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))")
-
-LEAVES_DIR := $(BUILD)/leaves
-LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
-
-leaves: $(LEAVES_ODB)
-
-# The recovery swaps flavours only, so its input's parasitics serve
-$(LEAVES_DIR)/leaves.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(RECOVER_DIR)/routed.spef $(SDC_FILES) $(RCX_RULES) \
-	  flow/clock_leaves.tcl -- $(LEAVES_KEYS)
-
-# Attempts as in the routed repair
-$(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
-	mkdir -p $(@D)
-	[ $(@D)/no_access.pins -nt $(RECOVER_ODB) ] || rm -f $(@D)/no_access.pins
-	for attempt in 1 2 3; do \
-	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
-	  INPUT_ODB=$(RECOVER_ODB) ROUTED_SPEF=$(RECOVER_DIR)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
-	    LEAVES_LOG=$(@D)/leaves_$$attempt.log \
-	    $(TIME) $(@D)/leaves_$$attempt.time $(OPENROAD) -log $(@D)/leaves_$$attempt.log flow/clock_leaves.tcl && exit 0; \
-	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
-	done; \
-	exit 1
-
-# ==================================================================
 # Fill, views and picture
 # ==================================================================
 
@@ -270,12 +274,12 @@ ROUTE_PICTURE := runs/route.png
 
 final: $(FINAL_ODB)
 
-$(FINAL_DIR)/final.stamp: $(LEAVES_ODB) FORCE
-	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(LEAVES_KEYS)
+$(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(LEAVES_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(ROUTE_PICTURE) REPORT_DIR=$(@D) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(TIME) $(@D)/final.time $(OPENROAD) -gui -log $(@D)/final.log flow/final.tcl
