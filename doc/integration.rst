@@ -255,11 +255,9 @@ standard-cell current is the workload power in the run records.
 ============
 
 The LEF view obstructs every metal layer from M1 to M9, and the implant layers,
-over x = 0 to 306.18 um and the full height of the block. A chip route can
-therefore cross the block on no layer, and a chip strap on M9 over the block
-must lie on the block's own straps. The strip east of x = 306.18 um (the
-2.16 um margin beside the core) holds no shape of the block and is not
-obstructed. The SRAMs, their halos and the channels between them are inside
+over the whole die (308.34 x 154.17 um). A chip route can therefore cross the
+block on no layer, and a chip strap on M9 over the block must lie on the
+block's own straps. The SRAMs, their halos and the channels between them are inside
 the obstruction and need nothing at chip level.
 
 9. SRAM models

@@ -58,7 +58,12 @@ in the following steps.
    clock after the nearest flop, so the rest of the chain order is kept.
 4. Setup and hold are repaired at SS and FF in both modes on the changed
    endpoints only. New cells, the cells at changed endpoints and the nets
-   that are new or have new pins may change, and nothing else.
+   that are new or have new pins may change, and nothing else. The hold
+   repair stops with RSZ-3009 when it picks a net none of whose loads may
+   change, so a changed endpoint that it leaves short of the margin gets
+   delay buffers (``BUFx2_ASAP7_75t_R``, at most four) in front of it, as
+   long as its setup slack covers them. Setup is repaired once more after
+   them.
 5. The changed nets and those of the cells next to new ones are routed
    again. A detailed route that stops on a pin without access point is run a
    second time with those pins' nets as well.
