@@ -156,6 +156,13 @@ LEAVES_ENV  := CLOCK_PIN_SLEW_TARGET LIBS_TT RCX_RULES
 export $(LEAVES_ENV)
 LEAVES_KEYS  = $(BACKEND_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))")
 
+# Pins of the routed database without access point, which the detailed
+# router of the clock leaves and routed repair stages stopped on
+# (DRT-1231), whatever they had changed. Both stages route their nets
+# again, for as long as the routed database stays.
+NO_ACCESS_PINS := $(ROUTE_DIR)/no_access.pins
+export NO_ACCESS_PINS
+
 LEAVES_DIR := $(BUILD)/leaves
 LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
 
@@ -170,13 +177,15 @@ $(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	[ $(@D)/no_access.pins -nt $(ROUTE_ODB) ] || rm -f $(@D)/no_access.pins
+	[ $(NO_ACCESS_PINS) -nt $(ROUTE_ODB) ] || rm -f $(NO_ACCESS_PINS)
 	for attempt in 1 2 3; do \
-	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
+	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    LEAVES_LOG=$(@D)/leaves_$$attempt.log \
 	    $(TIME) $(@D)/leaves_$$attempt.time $(OPENROAD) -log $(@D)/leaves_$$attempt.log flow/clock_leaves.tcl && exit 0; \
-	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(@D)/leaves_$$attempt.log >> $(NO_ACCESS_PINS); \
+	  test $$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1
 
@@ -223,13 +232,15 @@ $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(LEAVES_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	[ $(@D)/no_access.pins -nt $(ROUTE_ODB) ] || rm -f $(@D)/no_access.pins
+	[ $(NO_ACCESS_PINS) -nt $(ROUTE_ODB) ] || rm -f $(NO_ACCESS_PINS)
 	for attempt in 1 2 3; do \
-	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
+	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(LEAVES_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
 	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
-	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(@D)/repair_$$attempt.log >> $(NO_ACCESS_PINS); \
+	  test $$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1
 

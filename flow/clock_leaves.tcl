@@ -165,7 +165,7 @@ dict for {name _} $moved {
         }
     }
 }
-set no_access_file $report_dir/no_access.pins
+set no_access_file $::env(NO_ACCESS_PINS)
 if {[file exists $no_access_file]} {
     set channel [open $no_access_file]
     foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {

@@ -232,7 +232,7 @@ proc neighbour_cells {changed margin} {
     return $found
 }
 
-set no_access_file $report_dir/no_access.pins
+set no_access_file $::env(NO_ACCESS_PINS)
 set neighbours {}
 if {[file exists $no_access_file]} {
     set neighbours [neighbour_cells $changed_cells [$block getDbUnitsPerMicron]]
