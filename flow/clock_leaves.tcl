@@ -239,16 +239,19 @@ if {$unrouted > 0} {
     error "leaves: $unrouted signal nets have no wire"
 }
 
+write_db $::env(OUTPUT_ODB)
+
 # ==================================================================
 # Slew after the move
 # ==================================================================
 
 # The flow's own extraction, as a check of the move. Sign-off's
-# parasitics decide.
+# parasitics decide. It comes after the database is written, because
+# extraction in the session drops the router's patches from what is
+# written after it (run 24 then met 1.3 million violations in the routed
+# repair's detailed route).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $report_dir/moved.spef
 read_spef $report_dir/moved.spef
 report_leaves "moved" [leaf_slews]
-
-write_db $::env(OUTPUT_ODB)

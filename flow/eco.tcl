@@ -627,6 +627,7 @@ foreach net [$block getNets] {
     set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {$terminals >= 2 && [$net getWire] eq "NULL"} {
         incr unrouted
+        puts "eco: net [$net getName] has no wire: [net_terminals $net]"
     }
 }
 puts "eco: $unrouted unrouted signal nets"
