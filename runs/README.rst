@@ -37,6 +37,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 20b  D, 55,070 cells  308.34 x 154.17  global rt  -108.5    not read   +1.9       0                            `routed_repair.rst`_
 21   D, 55,070 cells  308.34 x 154.17  signoff    -54.8     -54.8      -2.8       0         0    26,774 (59%)  `routed_repair.rst`_
 22   E, 55,116 cells  308.34 x 154.17  signoff    +10.8     0.0        +3.6       0         0    26,787 (59%)  `closure.rst`_
+23   E, 55,116 cells  308.34 x 154.17  final      +12.8     0.0        -30.3      0         0    not read      `clock_leaves.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -89,6 +90,16 @@ figures are sign-off's: setup at SS, hold at FF, both in both modes. Its
 routed repair stopped twice on DRT-1231 and was started again by hand with
 the pins that the stops named (``closure.rst``).
 
+Run 23 moved the two leaf buffers whose clock pins slewed over 55 ps at TT
+to their registers, on run 22's recovered database, after the routed
+repair. Slew was met, and hold missed at FF by 30.3 ps (final stage's
+figures, no sign-off run), so the stage was moved ahead of the routed
+repair. Run 24 runs it there, on run 22's routed database
+(``clock_leaves.rst``). The late change's ECO stage ran twice on run 22's
+final database and stopped both times (``eco_run22.rst``).
+
+.. _clock_leaves.rst: clock_leaves.rst
+.. _eco_run22.rst: eco_run22.rst
 .. _place_scan_enable.rst: place_scan_enable.rst
 .. _place_outline.rst: place_outline.rst
 .. _place_freeze.rst: place_freeze.rst
