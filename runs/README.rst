@@ -38,6 +38,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 21   D, 55,070 cells  308.34 x 154.17  signoff    -54.8     -54.8      -2.8       0         0    26,774 (59%)  `routed_repair.rst`_
 22   E, 55,116 cells  308.34 x 154.17  signoff    +10.8     0.0        +3.6       0         0    26,787 (59%)  `closure.rst`_
 23   E, 55,116 cells  308.34 x 154.17  final      +12.8     0.0        -30.3      0         0    not read      `clock_leaves.rst`_
+24   E, 55,116 cells  308.34 x 154.17  signoff    +10.4     0.0        +5.6       0         0    26,790 (59%)  `clock_leaves.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -94,8 +95,8 @@ Run 23 moved the two leaf buffers whose clock pins slewed over 55 ps at TT
 to their registers, on run 22's recovered database, after the routed
 repair. Slew was met, and hold missed at FF by 30.3 ps (final stage's
 figures, no sign-off run), so the stage was moved ahead of the routed
-repair. Run 24 runs it there, on run 22's routed database
-(``clock_leaves.rst``). The late change's ECO stage ran twice on run 22's
+repair. Run 24 runs it there, on run 22's routed database, and its row
+gives sign-off's figures (SIGNOFF PASS, ``clock_leaves.rst``). The late change's ECO stage ran twice on run 22's
 final database and stopped both times (``eco_run22.rst``).
 
 .. _clock_leaves.rst: clock_leaves.rst

@@ -103,3 +103,58 @@ The stage's error message named no pin and its log was not yet written, so
 no pin reached the retry list. The pins now go to one file beside the routed
 database, which both stages read, and the make recipe reads each failed
 attempt's log once the tool has closed it (commit 59bb2c6).
+
+Its second attempt wrote the database after the stage's check extraction,
+which drops the router's patches, and the routed repair's detailed route met
+1.3 million violations in its first pass, so it was stopped. The stage now
+writes its database first (commit fe0ae37). The third attempt, at that
+commit with the three pins of run 22 in the shared file, ran through to GDS:
+
+=============================  ======================  ======================
+Stage                          run 22                  run 24
+=============================  ======================  ======================
+clock leaves                   none                    2 moved, 7 nets, 3,323 s, 29.4 GB
+worst clock pin at TT (flow)   73.3 ps                 47.3 ps
+routed repair                  3,371 s (restart)       3,513 s, 31.2 GB
+hold buffers, slew buffers     752 + 14, 2             786 + 14, 3
+nets routed again by repair    6,418                   6,697
+final setup WNS at SS          +10.8 ps                +10.4 ps
+final hold WNS at FF           +3.6 ps                 +5.6 ps
+design area                    26,787 um2              26,790 um2
+=============================  ======================  ======================
+
+::
+
+    leaves: routed  1303 clock nets, 2 over 55 ps at TT, worst 73.2 ps
+    leaves: moved   1303 clock nets, 0 over 55 ps at TT, worst 47.3 ps
+    repair: routed         fast setup WNS   221.7 ps  TNS        0.0 ps  hold WNS   -31.5 ps  TNS   -359.2 ps
+    repair: func repaired  fast setup WNS   221.7 ps  TNS        0.0 ps  hold WNS    12.0 ps  TNS      0.0 ps
+    final: fast setup WNS   219.5 ps  TNS        0.0 ps  hold WNS     5.6 ps  TNS      0.0 ps
+
+5. Sign-off
+-----------
+
+``signoff run signoff/otc.toml`` on run 24's build, at commit f8b1720 with
+``signoff/pending`` empty, and then with ``--record`` (``runs/signoff.csv``):
+
+::
+
+    PASS  clocks       16 of 16 items passed, 781 s
+    SIGNOFF PASS otc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ======================  ======================
+Sign-off                       run 22                  run 24
+=============================  ======================  ======================
+clock pins over 60 ps at TT    10 (worst 73.3 ps)      0 (worst 47.4 ps)
+port skew, core_clk at SS      47.1 ps                 47.6 ps
+setup slack                    +10.8 ps                +10.4 ps
+hold slack                     +3.6 ps                 +5.6 ps
+verdict                        SIGNOFF OPEN            SIGNOFF PASS
+=============================  ======================  ======================
+
+The own checks passed on run 24's final database: floorplan (53.53%),
+four-state reset (6,120 samples), scan shift (16 chains, 11,419 flops),
+SLVT share (2.9%), clock report, and idle power (12.6% of full load).
+Run 24 reused run 22's stages up to detailed routing from its build folder,
+so a whole ``make signoff`` from an empty build folder has not been run with
+this stage.

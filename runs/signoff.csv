@@ -3,15 +3,15 @@ otc,bench_build_ops_per_cycle,4
 otc,bench_cycles,3961
 otc,bench_fetch_first_group_cycles,5
 otc,bench_fetch_groups_per_cycle,1
-otc,cell_area_um2,9726.19
+otc,cell_area_um2,9728.81
 otc,core_area_um2,45557.4
 otc,die_area_um2,47536.8
 otc,excepted_endpoints,32
 otc,exceptions,4
-otc,hold_slack_ns,0.003607
+otc,hold_slack_ns,0.005576
 otc,period_ns,1.111
-otc,power_mw,48.818
-otc,setup_slack_ns,0.010792
+otc,power_mw,48.819
+otc,setup_slack_ns,0.010423
 otc,synth_cells,55116
 otc,timed_endpoints,50006
-otc,wire_length_um,675691
+otc,wire_length_um,675424
