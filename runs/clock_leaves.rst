@@ -8,12 +8,12 @@ Sign-off of run 22 counted 10 of 11,419 clock pins over 60 ps at TT, all on
 two leaves. The project's probe of run 22's final database with sign-off's TT
 parasitics gave the following.
 
-=================================================  =====  ==========================  =========
-Leaf net                                           Sinks  Buffer to registers' centre Worst pin
-=================================================  =====  ==========================  =========
-``clknet_2_3__leaf_u_build.u_assembler.arm_clk``   4      47.7 um                     73.3 ps
-``clknet_2_1__leaf_core_clk_regs``                 12     55.6 um                     63.1 ps
-=================================================  =====  ==========================  =========
+=================================================  =====  ===========================  =========
+Leaf net                                           Sinks  Buffer to registers' centre  Worst pin
+=================================================  =====  ===========================  =========
+``clknet_2_3__leaf_u_build.u_assembler.arm_clk``   4      47.7 um                      73.3 ps
+``clknet_2_1__leaf_core_clk_regs``                 12     55.6 um                      63.1 ps
+=================================================  =====  ===========================  =========
 
 The buffer itself switches in 17.2 ps, so the slew comes from the leaf's wire.
 The first leaf drives ``armed_pc[9,10,15,29]`` at x = 143 um from x = 85 um,
