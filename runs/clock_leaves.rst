@@ -55,7 +55,7 @@ Final stage                    run 22       run 23
 setup WNS at SS                +10.8 ps     +12.8 ps
 hold WNS at SS                 +23.4 ps     -15.1 ps
 hold WNS at FF                 +3.6 ps      -30.3 ps
-hold TNS at FF                 0.0 ps      -155.3 ps
+hold TNS at FF                 0.0 ps       -155.3 ps
 =============================  ===========  ===========
 
 Nine endpoints missed hold at FF. Six start at ``armed_pc[13]``, ``[17]`` and
