@@ -571,6 +571,61 @@ close $channel
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
+# The incremental global route leaves a net without guide when it takes
+# its pins for unchanged (run 22's second attempt: the output net of a
+# buffer that the last setup repair added had none, and the detailed
+# router left it without wire). Such a net moves to a new net of the same
+# name, which the incremental route then takes as changed.
+proc guideless_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terminals >= 2 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc renew_net {net} {
+    set block [ord::get_db_block]
+    set name  [$net getName]
+    $net rename "${name}__eco_old"
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    return $fresh
+}
+
+set guideless [guideless_nets]
+puts "eco: [llength $guideless] nets without wire or guide after the incremental global route"
+if {[llength $guideless] > 0} {
+    global_route -start_incremental
+    foreach net $guideless {
+        puts "eco: net [$net getName] has no guide: [net_terminals $net]"
+        renew_net $net
+    }
+    global_route -end_incremental
+    set guideless [guideless_nets]
+    foreach net $guideless {
+        puts "eco: net [$net getName] still has no guide: [net_terminals $net]"
+    }
+    if {[llength $guideless] > 0} {
+        error "eco: [llength $guideless] nets without guide after a second incremental global route"
+    }
+}
+
 # ==================================================================
 # Detailed route of the changed nets
 # ==================================================================
