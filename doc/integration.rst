@@ -190,9 +190,17 @@ File                Process  Supply   Temperature
 ``otc_FF.lib``      FF       0.77 V   0 C
 ==================  =======  =======  ===========
 
+Each corner's model is written in an OpenSTA session of its own, because with
+several corners loaded the fast model would take the slow corner's
+clock-to-output and hide hold misses at the chip level. In the views of run
+24 (``make views`` on run 24's final database, commit b7538cc), the
+clock-to-output arc from ``core_clk`` to ``fetch_rsp_valid`` (rising) is
+814.0, 608.9 and 497.6 ps at SS, TT and FF, and the one from ``axi_clk`` to
+``s_axi_rvalid`` 664.7, 467.1 and 356.3 ps, as the readback log lists them.
+
 The timing models describe the functional mode only, so scan shift must be
 timed from the netlist, parasitics and shift constraints. Inputs that reach no
-register carry no arc: in run 21 these were ``scan_en``, ``scan_in``, eight
+register carry no arc: in run 21 and again in run 24's SS model these were ``scan_en``, ``scan_in``, eight
 ``retire_uop`` bits, the two low address bits and the protection bits of both
 AXI address channels, and ``s_axi_wdata[31:12]``. Bit 0 of ``s_axi_bresp`` and
 of ``s_axi_rresp`` is constant and has no arc either. ``VDD`` and ``VSS``
