@@ -2,7 +2,7 @@
 # eco.mk : late change on the signed-off otc database
 # ------------------------------------------------------------------
 
-.PHONY: eco-tree eco-synth eco eco-gds eco-signoff eco-own-checks \
+.PHONY: eco-tree eco-synth eco eco-repair eco-gds eco-signoff eco-own-checks \
         eco-check-reset4 eco-check-scan eco-check-vt eco-check-clocks eco-check-idle
 
 # The patch and the folders can be given on the command line for trials
@@ -112,6 +112,40 @@ $(ECO_ODB): $(ECO_DIR)/eco.stamp
 	exit 1
 
 # ==================================================================
+# Second round on the routed ECO database
+# ==================================================================
+
+# The first round repairs on the start's parasitics, in which a net that
+# gained pins has no load on its new pins, so the changed endpoints are
+# repaired again on the routed database's own extraction
+# (flow/eco_repair.tcl). Only the cells and nets that the first round
+# added or rewired may change, with the end cells.
+ECO_REPAIR_DIR := $(ECO_BUILD)/repair
+ECO_REPAIR_ODB := $(ECO_REPAIR_DIR)/$(DESIGN).odb
+
+eco-repair: $(ECO_REPAIR_ODB)
+
+$(ECO_REPAIR_DIR)/repair.stamp: $(ECO_ODB) FORCE
+	@scripts/stamp.sh $@ $(ECO_ODB) $(ECO_START_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl \
+	  flow/eco_changed.py flow/eco_repair.tcl -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)" \
+	  "ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)" "ECO_HOLD_STEPS=$(ECO_HOLD_STEPS)"
+
+$(ECO_REPAIR_ODB): $(ECO_REPAIR_DIR)/repair.stamp
+	mkdir -p $(@D)
+	START_ODB=$(ECO_START_ODB) ECO_ODB=$(ECO_ODB) EDITS_TCL=$(ECO_DIR)/edits.tcl OUTPUT_TCL=$(@D)/changed.tcl \
+	  $(ECO_OPENROAD_PY) flow/eco_changed.py 2>&1 | tee $(@D)/changed.log
+	INPUT_ODB=$(ECO_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(TIME) $(@D)/extract.time $(ECO_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	rm -f $(@D)/no_access.nets
+	for attempt in 1 2; do \
+	  INPUT_ODB=$(ECO_ODB) ROUTED_SPEF=$(@D)/routed.spef CHANGED_TCL=$(@D)/changed.tcl \
+	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) ECO_LOG=$(@D)/repair_$$attempt.log \
+	    $(TIME) $(@D)/repair_$$attempt.time $(ECO_OPENROAD) -log $(@D)/repair_$$attempt.log flow/eco_repair.tcl && exit 0; \
+	  test -s $(@D)/no_access.nets || exit 1; \
+	done; \
+	exit 1
+
+# ==================================================================
 # Fill, views and GDS, as for the frozen design
 # ==================================================================
 
@@ -128,13 +162,13 @@ eco: $(ECO_REPORT)
 
 eco-gds: $(ECO_FINAL_GDS)
 
-$(ECO_FINAL_DIR)/final.stamp: $(ECO_ODB) FORCE
-	@scripts/stamp.sh $@ $(ECO_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(REPAIR_KEYS)
+$(ECO_FINAL_DIR)/final.stamp: $(ECO_REPAIR_ODB) FORCE
+	@scripts/stamp.sh $@ $(ECO_REPAIR_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(REPAIR_KEYS)
 
 $(ECO_FINAL_ODB): $(ECO_FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
 	cp $(ECO_DIR)/chains.json $(ECO_CHAINS)
-	INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO_FINAL_DEF) OUTPUT_NETLIST=$(ECO_FINAL_NETLIST) \
+	INPUT_ODB=$(ECO_REPAIR_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO_FINAL_DEF) OUTPUT_NETLIST=$(ECO_FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(ECO_FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(@D)/route.png REPORT_DIR=$(@D) \
 	  $(TIME) $(@D)/final.time $(ECO_OPENROAD) -log $(@D)/final.log flow/final.tcl
 
@@ -148,7 +182,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DIR)/gds.stamp
 # Cells added, removed, resized and moved against the start, nets
 # routed again, and timing before and after
 $(ECO_REPORT): $(ECO_FINAL_GDS) flow/eco_report.py
-	START_ODB=$(ECO_START_ODB) FINAL_ODB=$(ECO_FINAL_ODB) ECO_DIR=$(ECO_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
+	START_ODB=$(ECO_START_ODB) FINAL_ODB=$(ECO_FINAL_ODB) ECO_DIR=$(ECO_DIR) REPAIR_DIR=$(ECO_REPAIR_DIR) \
+	  FINAL_DIR=$(ECO_FINAL_DIR) \
 	  OUTPUT=$@ $(ECO_OPENROAD_PY) flow/eco_report.py
 
 # ==================================================================
