@@ -67,6 +67,29 @@ read_spef -corner fast $::env(ROUTED_SPEF)
 read_sdc $::env(FUNC_SDC)
 report_corners "routed func"
 
+# Endpoints outside the changed ones can miss as well, where their paths
+# pass through a net that gained loads (run 25: setup TNS -3,317.5 ps in
+# all, -3,105.0 ps at the changed endpoints). Every endpoint that misses
+# in either mode is repaired with them, and its cell may change.
+proc failing_ends {delay} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        lappend ends [get_property $path endpoint]
+    }
+    return $ends
+}
+set extra_ends {}
+foreach pin [concat [failing_ends max] [failing_ends min]] {
+    dict set extra_ends [get_full_name $pin] $pin
+}
+read_shift_sdc
+foreach pin [failing_ends min] {
+    dict set extra_ends [get_full_name $pin] $pin
+}
+read_sdc $::env(FUNC_SDC)
+puts "eco_repair: [dict size $extra_ends] endpoints miss in either mode"
+
 proc footprint {inst} {
     regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
     return $name
@@ -114,6 +137,11 @@ foreach name $new_cells {
 foreach end $eco_ends {
     dict set free_cells [lindex $end 0] 1
 }
+foreach {name pin} $extra_ends {
+    if {![$pin is_top_level_port]} {
+        dict set free_cells [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+}
 set free_nets {}
 foreach name $changed_nets {
     dict set free_nets $name 1
@@ -149,6 +177,13 @@ foreach end $eco_ends {
 }
 foreach port $eco_end_ports {
     dict set end_pins $port [get_ports $port]
+}
+set changed_ends [dict size $end_pins]
+foreach {name pin} $extra_ends {
+    if {![dict exists $end_pins $name]} {
+        puts "eco_repair: endpoint $name misses and is repaired too"
+        dict set end_pins $name $pin
+    }
 }
 set other_ends {}
 foreach pin [all_registers -data_pins] {
@@ -186,7 +221,8 @@ report_corners "routed shift"
 read_sdc $::env(FUNC_SDC)
 
 set_false_path -to $other_ends
-puts "eco_repair: [dict size $end_pins] changed endpoints, [llength $other_ends] others set false"
+puts "eco_repair: $changed_ends changed endpoints, [expr {[dict size $end_pins] - $changed_ends}] more that miss,\
+      [llength $other_ends] others set false"
 report_corners "changed func"
 
 # ==================================================================
