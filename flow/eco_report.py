@@ -12,6 +12,7 @@ import odb
 
 ECO_DIR = os.environ["ECO_DIR"]
 FINAL_DIR = os.environ["FINAL_DIR"]
+REPAIR_DIR = os.environ["REPAIR_DIR"]
 
 
 def fail(message):
@@ -63,13 +64,19 @@ reasons = {}
 for line in read(os.path.join(ECO_DIR, "removed.txt")).splitlines():
     name, master, reason = line.split("\t")
     reasons[name] = reason
-rerouted = read(os.path.join(ECO_DIR, "rerouted.txt")).split()
+rerouted_first = read(os.path.join(ECO_DIR, "rerouted.txt")).split()
+rerouted_second = read(os.path.join(REPAIR_DIR, "rerouted.txt")).split()
+rerouted = sorted(set(rerouted_first) | set(rerouted_second))
 
 # The last attempt of the stage holds the figures
 logs = sorted(glob.glob(os.path.join(ECO_DIR, "eco_*.log")))
 if not logs:
     fail(f"no stage log in {ECO_DIR}")
 stage = read(logs[-1])
+repair_logs = sorted(glob.glob(os.path.join(REPAIR_DIR, "repair_*.log")))
+if not repair_logs:
+    fail(f"no second round log in {REPAIR_DIR}")
+second = read(repair_logs[-1])
 final_log = read(os.path.join(FINAL_DIR, "final.log"))
 
 lines = []
@@ -93,9 +100,12 @@ out(f"  cells added       {len(added):6d}  ({len(added) - len(repair_cells)} fro
 out(f"  cells removed     {len(removed):6d}")
 out(f"  cells resized     {len(resized):6d}")
 out(f"  cells moved       {len(moved):6d}")
-out(f"  nets rerouted     {len(rerouted):6d}")
+out(f"  nets rerouted     {len(rerouted):6d}  ({len(rerouted_first)} in the first round, "
+    f"{len(rerouted_second)} in the second)")
 markers = re.findall(r"eco: (\d+) DRC markers", stage)
-out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the stage)")
+out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the first round)")
+markers = re.findall(r"eco_repair: (\d+) DRC markers", second)
+out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the second round)")
 out(f"  registers new     {len(plan['registers_new']):6d}")
 out(f"  registers removed {len(plan['registers_removed']):6d}")
 out(f"  logic ends changed {len(plan['ends_changed']):5d}")
@@ -111,6 +121,9 @@ pattern = re.compile(r"eco: (\S+ \S+)\s+(slow|fast) setup WNS\s+(\S+) ps\s+TNS\s
                      r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
 out(f"  {'step':18s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>9s} {'hold TNS':>10s}")
 for found in pattern.findall(stage):
+    out(f"  {found[0]:18s} {found[1]:6s} {found[2]:>10s} {found[3]:>11s} {found[4]:>9s} {found[5]:>10s}")
+out("  second round, on the routed extraction:")
+for found in pattern.findall(second.replace("eco_repair: ", "eco: ")):
     out(f"  {found[0]:18s} {found[1]:6s} {found[2]:>10s} {found[3]:>11s} {found[4]:>9s} {found[5]:>10s}")
 final_pattern = re.compile(r"final: (slow|fast) setup WNS\s+(\S+) ps\s+TNS\s+(\S+) ps\s+"
                            r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
@@ -160,9 +173,10 @@ for name, before, after in moved:
         f"({after[1][0] / units:.3f}, {after[1][1] / units:.3f}) {after[2]}")
 out("")
 
-# The removed cells are exceptions to the frozen placement of sign-off
+# The removed and moved cells are exceptions to the frozen placement of
+# sign-off
 out("Frozen placement exceptions of this run, for signoff/otc_eco.toml")
-names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed)
+names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed + [item[0] for item in moved])
 out(f"  except = [{names}]")
 out("")
 
