@@ -25,14 +25,17 @@ def cells(path):
         fail(f"cannot read {path}")
     block = database.getChip().getBlock()
     found = {}
+    fill = {}
     for inst in block.getInsts():
         master = inst.getMaster()
+        state = (master.getName(), inst.getLocation(), inst.getOrient())
         if master.getType() == "CORE_SPACER":
-            continue
-        found[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient())
+            fill[inst.getName()] = state
+        else:
+            found[inst.getName()] = state
     units = block.getDbUnitsPerMicron()
     odb.dbDatabase.destroy(database)
-    return found, units
+    return found, fill, units
 
 
 def flavourless(master):
@@ -46,8 +49,12 @@ def read(path):
         return channel.read()
 
 
-start, units = cells(os.environ["START_ODB"])
-final, _ = cells(os.environ["FINAL_ODB"])
+start, start_fill, units = cells(os.environ["START_ODB"])
+final, final_fill, _ = cells(os.environ["FINAL_ODB"])
+
+# Fill is placed again around the new cells, so a start filler that is
+# gone or other is an exception to the frozen placement too
+fill_changed = sorted(name for name, state in start_fill.items() if final_fill.get(name) != state)
 
 added = sorted(set(final) - set(start))
 removed = sorted(set(start) - set(final))
@@ -100,6 +107,7 @@ out(f"  cells added       {len(added):6d}  ({len(added) - len(repair_cells)} fro
 out(f"  cells removed     {len(removed):6d}")
 out(f"  cells resized     {len(resized):6d}")
 out(f"  cells moved       {len(moved):6d}")
+out(f"  fill cells gone or changed {len(fill_changed):6d}")
 out(f"  nets rerouted     {len(rerouted):6d}  ({len(rerouted_first)} in the first round, "
     f"{len(rerouted_second)} in the second)")
 markers = re.findall(r"eco: (\d+) DRC markers", stage)
@@ -176,7 +184,8 @@ out("")
 # The removed and moved cells are exceptions to the frozen placement of
 # sign-off
 out("Frozen placement exceptions of this run, for signoff/otc_eco.toml")
-names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed + [item[0] for item in moved])
+names = ", ".join(f'"{name.replace(chr(92), "")}"'
+                  for name in removed + [item[0] for item in moved] + fill_changed)
 out(f"  except = [{names}]")
 out("")
 
