@@ -28,6 +28,8 @@ Target             Result
                    the project's root
 ``eco-synth``      ``build/otc_eco/synth/otc.v``, the patched RTL through the frozen
                    synthesis script and settings
+``eco-repair``     ``build/otc_eco/repair/otc.odb``, the second round on the routed
+                   database's own extraction
 ``eco``            ``build/otc_eco/final``: database, DEF, netlist, parasitics, GDS,
                    scan chain record and ``eco.rpt``
 ``eco-signoff``    ``signoff/otc_eco.toml`` and the own checks on the ECO's views
@@ -67,7 +69,20 @@ in the following steps.
 5. The changed nets and those of the cells next to new ones are routed
    again. A detailed route that stops on a pin without access point is run a
    second time with those pins' nets as well.
-6. Fill, views, parasitics and GDS are written by the frozen flow's final
+6. A net that the incremental global route leaves without guide (seen on
+   the output of a buffer that the setup repair added) moves to a new net
+   of the same name, which a second incremental round routes; the stage
+   stops before the detailed route if any such net is left.
+7. A second round (``flow/eco_repair.tcl``, target ``eco-repair``) repairs
+   on the routed database's own extraction, because the first round reads
+   the start's parasitics, in which a net that gained pins lacks its new
+   loads (run 25: SS setup +10.0 ps in the first round, -416.2 ps on the
+   extraction). It repairs the changed endpoints and every endpoint that
+   misses in either mode. The first round's new cells and rewired nets,
+   the start cells on rewired signal nets and the end cells may change;
+   a start cell that a new size moves is listed in ``eco.rpt``. Its
+   changed nets are routed again as in the first round.
+8. Fill, views, parasitics and GDS are written by the frozen flow's final
    scripts.
 
 3. Sign-off
@@ -77,9 +92,10 @@ in the following steps.
 equivalence reference is the patched RTL's synthesis, and its bench is the
 patched copy's. The ``[frozen]`` table keeps the pins, their order, the
 outline and the placement of the signed-off database, with the cells that
-the change removes listed as exceptions. Those names come from ``eco.rpt`` of
-the run that the configuration was written for, and must be checked again
-after a new run.
+the change removes or moves, and the fill cells that it replaces, listed as
+exceptions. ``scripts/eco_frozen_except.py`` writes that list from
+``eco.rpt`` of the run that the configuration was written for, and it must
+be written again after a new run.
 
 The project's own checks run on the ECO's views under the names
 ``eco-check-floorplan``, ``eco-check-reset4``, ``eco-check-scan``,
