@@ -184,8 +184,13 @@ out("")
 # The removed and moved cells are exceptions to the frozen placement of
 # sign-off
 out("Frozen placement exceptions of this run, for signoff/otc_eco.toml")
+# Fill is placed again from scratch by the final stage, whose names
+# number the fillers in order, so one pattern stands for them
+if any(not name.startswith("FILLER_") for name in fill_changed):
+    fail("a fill cell not named FILLER_* changed")
+fill_pattern = ["FILLER_*"] if fill_changed else []
 names = ", ".join(f'"{name.replace(chr(92), "")}"'
-                  for name in removed + [item[0] for item in moved] + fill_changed)
+                  for name in removed + [item[0] for item in moved] + fill_pattern)
 out(f"  except = [{names}]")
 out("")
 
