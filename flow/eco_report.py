@@ -184,13 +184,9 @@ out("")
 # The removed and moved cells are exceptions to the frozen placement of
 # sign-off
 out("Frozen placement exceptions of this run, for signoff/otc_eco.toml")
-# Fill is placed again from scratch by the final stage, whose names
-# number the fillers in order, so one pattern stands for them
-if any(not name.startswith("FILLER_") for name in fill_changed):
-    fail("a fill cell not named FILLER_* changed")
-fill_pattern = ["FILLER_*"] if fill_changed else []
-names = ", ".join(f'"{name.replace(chr(92), "")}"'
-                  for name in removed + [item[0] for item in moved] + fill_pattern)
+# Sign-off's frozen placement does not count fill (run 25: a FILLER_*
+# exception matched no change), so the fill is counted above only
+names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed + [item[0] for item in moved])
 out(f"  except = [{names}]")
 out("")
 

@@ -602,9 +602,8 @@ except = [
     "wire15646",
     "_51236_",
     "_62158_",
-    "FILLER_*",
 ]
-reason = "the change removes the cells that it leaves without loads (the tie cells on bits 58:57 of the record SRAMs' write data, which the end type now drives, and the old logic of the changed registers); the legaliser moved two start cells by one site beside resized ones; the final stage places all fill again"
+reason = "the change removes the cells that it leaves without loads (the tie cells on bits 58:57 of the record SRAMs' write data, which the end type now drives, and the old logic of the changed registers); the legaliser moved two start cells by one site beside resized ones"
 
 # ------------------------------------------------------------------
 # modes
@@ -676,4 +675,5 @@ reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is al
 # ------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+# The patched bench's runs carry the copy's case folder in their names
+workload = "test=workload,cases="
