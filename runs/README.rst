@@ -39,6 +39,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 22   E, 55,116 cells  308.34 x 154.17  signoff    +10.8     0.0        +3.6       0         0    26,787 (59%)  `closure.rst`_
 23   E, 55,116 cells  308.34 x 154.17  final      +12.8     0.0        -30.3      0         0    not read      `clock_leaves.rst`_
 24   E, 55,116 cells  308.34 x 154.17  signoff    +10.4     0.0        +5.6       0         0    26,790 (59%)  `clock_leaves.rst`_
+25   F, 55,518 cells  308.34 x 154.17  signoff    -111.6    -565.0     -5.7       0         0    not read      `eco_run25.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -99,7 +100,14 @@ repair. Run 24 runs it there, on run 22's routed database, and its row
 gives sign-off's figures (SIGNOFF PASS, ``clock_leaves.rst``). The late change's ECO stage ran twice on run 22's
 final database and stopped both times (``eco_run22.rst``).
 
+Run 25 is the late change's ECO stage on run 24's final database, netlist F
+being the patched RTL's synthesis (55,518 cells). Its figures are
+sign-off's on ``signoff/otc_eco.toml``: setup at SS and hold at FF in the
+functional mode, SIGNOFF OPEN with its misses in ``signoff/pending``
+(``eco_run25.rst``).
+
 .. _clock_leaves.rst: clock_leaves.rst
+.. _eco_run25.rst: eco_run25.rst
 .. _eco_run22.rst: eco_run22.rst
 .. _place_scan_enable.rst: place_scan_enable.rst
 .. _place_outline.rst: place_outline.rst

@@ -15,3 +15,19 @@ otc,setup_slack_ns,0.010423
 otc,synth_cells,55116
 otc,timed_endpoints,50006
 otc,wire_length_um,675424
+otc_eco,bench_build_ops_per_cycle,4
+otc_eco,bench_cycles,3961
+otc_eco,bench_fetch_first_group_cycles,5
+otc_eco,bench_fetch_groups_per_cycle,1
+otc_eco,cell_area_um2,9827.71
+otc_eco,core_area_um2,45557.4
+otc_eco,die_area_um2,47536.8
+otc_eco,excepted_endpoints,32
+otc_eco,exceptions,4
+otc_eco,hold_slack_ns,-0.005708
+otc_eco,period_ns,1.111
+otc_eco,power_mw,48.8455
+otc_eco,setup_slack_ns,-0.111601
+otc_eco,synth_cells,55500
+otc_eco,timed_endpoints,50070
+otc_eco,wire_length_um,691700
