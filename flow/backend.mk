@@ -163,13 +163,20 @@ LEAVES_KEYS  = $(BACKEND_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))"
 NO_ACCESS_PINS := $(ROUTE_DIR)/no_access.pins
 export NO_ACCESS_PINS
 
+# The pins that runs 22 and 24 found so on the routed database that the
+# committed scripts build (runs/closure.rst, runs/clock_leaves.rst). Each
+# stop cost about 45 minutes, so the file starts with them and both stages
+# route their nets again from the first attempt. A pin that is on no net
+# of the database stops the stage.
+NO_ACCESS_SEED := flow/no_access.pins
+
 LEAVES_DIR := $(BUILD)/leaves
 LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
 
 leaves: $(LEAVES_ODB)
 
 $(LEAVES_DIR)/leaves.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl \
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl $(NO_ACCESS_SEED) \
 	  -- $(LEAVES_KEYS)
 
 # Attempts as in the routed repair
@@ -178,6 +185,7 @@ $(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	[ $(NO_ACCESS_PINS) -nt $(ROUTE_ODB) ] || rm -f $(NO_ACCESS_PINS)
+	[ -e $(NO_ACCESS_PINS) ] || cp $(NO_ACCESS_SEED) $(NO_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
@@ -220,7 +228,7 @@ REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 repair: $(REPAIR_ODB)
 
 $(REPAIR_DIR)/repair.stamp: $(LEAVES_ODB) FORCE
-	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl -- $(REPAIR_KEYS)
+	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl $(NO_ACCESS_SEED) -- $(REPAIR_KEYS)
 
 # A later attempt routes the nets again whose pins had no access point
 # in an earlier one, and the nets of the changed cells' neighbours
@@ -233,6 +241,7 @@ $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	INPUT_ODB=$(LEAVES_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	[ $(NO_ACCESS_PINS) -nt $(ROUTE_ODB) ] || rm -f $(NO_ACCESS_PINS)
+	[ -e $(NO_ACCESS_PINS) ] || cp $(NO_ACCESS_SEED) $(NO_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(LEAVES_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
