@@ -157,16 +157,16 @@ export $(LEAVES_ENV)
 LEAVES_KEYS  = $(BACKEND_KEYS) $(foreach name,$(LEAVES_ENV),"$(name)=$($(name))")
 
 # Pins of the routed database without access point, which the detailed
-# router of the clock leaves and routed repair stages stopped on
-# (DRT-1231), whatever they had changed. Both stages route their nets
-# again, for as long as the routed database stays.
+# router of the routed repair stage stopped on (DRT-1231), whatever it
+# had changed. The stage routes their nets again, for as long as the
+# routed database stays.
 NO_ACCESS_PINS := $(ROUTE_DIR)/no_access.pins
 export NO_ACCESS_PINS
 
 # The pins that runs 22 and 24 found so on the routed database that the
 # committed scripts build (runs/closure.rst, runs/clock_leaves.rst). Each
-# stop cost about 45 minutes, so the file starts with them and both stages
-# route their nets again from the first attempt. A pin that is on no net
+# stop cost about 45 minutes, so the file starts with them and the stage
+# routes their nets again from the first attempt. A pin that is on no net
 # of the database stops the stage.
 NO_ACCESS_SEED := flow/no_access.pins
 
@@ -175,27 +175,22 @@ LEAVES_ODB := $(LEAVES_DIR)/$(DESIGN).odb
 
 leaves: $(LEAVES_ODB)
 
+# Nets of the moved buffers, which the stage leaves with guides and no
+# wires for the routed repair's detailed route
+LEAVES_NETS := $(LEAVES_DIR)/moved.nets
+export LEAVES_NETS
+
 $(LEAVES_DIR)/leaves.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl $(NO_ACCESS_SEED) \
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl \
 	  -- $(LEAVES_KEYS)
 
-# Attempts as in the routed repair
 $(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
 	mkdir -p $(@D)
+	rm -f $(LEAVES_NETS)
 	INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	[ $(NO_ACCESS_PINS) -nt $(ROUTE_ODB) ] || rm -f $(NO_ACCESS_PINS)
-	[ -e $(NO_ACCESS_PINS) ] || cp $(NO_ACCESS_SEED) $(NO_ACCESS_PINS)
-	for attempt in 1 2 3; do \
-	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
-	  INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
-	    LEAVES_LOG=$(@D)/leaves_$$attempt.log \
-	    $(TIME) $(@D)/leaves_$$attempt.time $(OPENROAD) -log $(@D)/leaves_$$attempt.log flow/clock_leaves.tcl && exit 0; \
-	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	    $(@D)/leaves_$$attempt.log >> $(NO_ACCESS_PINS); \
-	  test $$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
-	done; \
-	exit 1
+	INPUT_ODB=$(ROUTE_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	  $(TIME) $(@D)/leaves.time $(OPENROAD) -log $(@D)/leaves.log flow/clock_leaves.tcl
 
 # ==================================================================
 # Hold and slew repair on the routed database

@@ -127,6 +127,7 @@ dict for {name slew} $slews {
 }
 
 if {[dict size $moved] == 0} {
+    close [open $::env(LEAVES_NETS) w]
     write_db $::env(OUTPUT_ODB)
     exit
 }
@@ -151,11 +152,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # ==================================================================
-# Route of the moved buffers' nets
+# Global route of the moved buffers' nets
 # ==================================================================
 
-# Pins without access point in an earlier attempt, as in the routed
-# repair (flow/backend.mk)
+# The moved buffers' nets lose their wires and get new guides here. The
+# routed repair (flow/repair.tcl) routes them in its own detailed route,
+# with its changed nets, so that the stages share one detailed route
+# (run 24 spent 3,323 s in this stage on seven nets).
 set dirty {}
 dict for {name _} $moved {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -164,20 +167,6 @@ dict for {name _} $moved {
             dict set dirty [$net getName] 1
         }
     }
-}
-set no_access_file $::env(NO_ACCESS_PINS)
-if {[file exists $no_access_file]} {
-    set channel [open $no_access_file]
-    foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"
-            || [set net [$iterm getNet]] eq "NULL"} {
-            error "leaves: pin $pin from $no_access_file is on no net"
-        }
-        dict set dirty [$net getName] 1
-        puts "leaves: net [$net getName] routed again, its pin $pin had no access point before"
-    }
-    close $channel
 }
 
 foreach name [dict keys $dirty] {
@@ -190,54 +179,15 @@ puts "leaves: [dict size $dirty] nets to route again: [lsort [dict keys $dirty]]
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-if {[catch {
-    detailed_route \
-        -droute_end_iter      $::env(DRT_END_ITERATION) \
-        -output_drc           $report_dir/drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose              1
-} message]} {
-    set channel [open $::env(LEAVES_LOG)]
-    set text    "[read $channel]\n$message"
-    close $channel
-    set pins {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins $pin
+foreach name [dict keys $dirty] {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+        error "leaves: net $name has no guide after the incremental global route"
     }
-    if {[llength $pins] > 0} {
-        set channel [open $no_access_file a]
-        puts $channel [join [lsort -unique $pins] "\n"]
-        close $channel
-        puts "leaves: [llength [lsort -unique $pins]] pins without access point written to $no_access_file"
-    }
-    error "leaves: detailed route stopped: $message"
 }
 
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-    set channel [open $report_dir/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "leaves: $markers DRC markers"
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "leaves: $unrouted unrouted signal nets"
-if {$unrouted > 0} {
-    error "leaves: $unrouted signal nets have no wire"
-}
+set channel [open $::env(LEAVES_NETS) w]
+puts $channel [join [lsort [dict keys $dirty]] "\n"]
+close $channel
 
 write_db $::env(OUTPUT_ODB)
 
@@ -245,13 +195,15 @@ write_db $::env(OUTPUT_ODB)
 # Slew after the move
 # ==================================================================
 
-# The flow's own extraction, as a check of the move. Sign-off's
-# parasitics decide. It comes after the database is written, because
-# extraction in the session drops the router's patches from what is
-# written after it (run 24 then met 1.3 million violations in the routed
-# repair's detailed route).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report_dir/moved.spef
-read_spef $report_dir/moved.spef
+# A check of the move: the moved nets get placement estimates and every
+# other net keeps its extraction. read_spef drops the estimates of the
+# nets that the file lacks, so the moved nets are estimated after it.
+# Sign-off's parasitics decide.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+read_spef $::env(ROUTED_SPEF)
+foreach name [dict keys $dirty] {
+    est::estimate_parasitic_net [sta::find_net $name]
+}
 report_leaves "moved" [leaf_slews]

@@ -76,6 +76,14 @@ ECO_HOLD_BUFFER  := BUFx2_ASAP7_75t_R
 ECO_HOLD_STEPS   := 4
 export ECO_HOLD_BUFFER ECO_HOLD_STEPS
 
+# Passes of repair, legalisation and new estimates in each round, which
+# stop early once the repaired endpoints meet their margins on legal
+# places (flow/eco_common.tcl)
+ECO_REPAIR_PASSES := 3
+export ECO_REPAIR_PASSES
+ECO_KEYS = $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)" "ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)" \
+           "ECO_HOLD_STEPS=$(ECO_HOLD_STEPS)" "ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES)"
+
 ECO_OPENROAD    := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_OPENROAD_PY := openroad -python -no_init -no_splash -exit -threads $(ECO_THREADS)
 
@@ -83,14 +91,14 @@ ECO_DIR := $(ECO_BUILD)/eco
 ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
 
 ECO_INPUTS  = $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_SYNTH) $(ECO_START_CHAINS) \
-              $(ECO_SYNTH_NETLIST) $(SDC_FILES) flow/eco_netlist.py flow/eco.tcl
+              $(ECO_SYNTH_NETLIST) $(SDC_FILES) flow/eco_netlist.py flow/eco.tcl flow/eco_common.tcl \
+             
 
 # Both netlists are read by Yosys with the kit's cells as black boxes
 eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_verilog $(1); write_json $(2)'
 
 $(ECO_DIR)/eco.stamp: $(ECO_START_ODB) $(ECO_SYNTH_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)" \
-	  "ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)" "ECO_HOLD_STEPS=$(ECO_HOLD_STEPS)"
+	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(ECO_KEYS)
 
 # A second attempt routes the nets again whose pins had no access point
 # in the first one, as the routed repair does
@@ -115,11 +123,12 @@ $(ECO_ODB): $(ECO_DIR)/eco.stamp
 # Second round on the routed ECO database
 # ==================================================================
 
-# The first round repairs on the start's parasitics, in which a net that
-# gained pins has no load on its new pins, so the changed endpoints are
-# repaired again on the routed database's own extraction
-# (flow/eco_repair.tcl). Only the cells and nets that the first round
-# added or rewired may change, with the end cells.
+# The first round repairs on estimates of its changed nets, so whatever
+# still misses on the routed database's own extraction is repaired again
+# there (flow/eco_repair.tcl). Only the cells and nets that the first
+# round added or rewired may change, with the end cells and the start
+# cells on rewired nets. Where nothing misses, the round keeps the
+# database as it is and routes nothing.
 ECO_REPAIR_DIR := $(ECO_BUILD)/repair
 ECO_REPAIR_ODB := $(ECO_REPAIR_DIR)/$(DESIGN).odb
 
@@ -127,8 +136,7 @@ eco-repair: $(ECO_REPAIR_ODB)
 
 $(ECO_REPAIR_DIR)/repair.stamp: $(ECO_ODB) FORCE
 	@scripts/stamp.sh $@ $(ECO_ODB) $(ECO_START_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl \
-	  flow/eco_changed.py flow/eco_repair.tcl -- $(REPAIR_KEYS) "ECO_THREADS=$(ECO_THREADS)" \
-	  "ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)" "ECO_HOLD_STEPS=$(ECO_HOLD_STEPS)"
+	  flow/eco_changed.py flow/eco_repair.tcl flow/eco_common.tcl -- $(ECO_KEYS)
 
 $(ECO_REPAIR_ODB): $(ECO_REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)

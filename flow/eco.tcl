@@ -27,30 +27,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block      [ord::get_db_block]
 set db         [ord::get_db]
 set report_dir $::env(REPORT_DIR)
+set eco_label  eco
+
+# Procedures that both rounds share
+source flow/eco_common.tcl
 
 if {![grt::have_routes]} {
     error "eco: the database holds no global route"
-}
-
-# Scan enable stays free, as in the flow's repairs
-proc read_shift_sdc {} {
-    unset_path_exceptions -from [get_ports {scan_in[*]}]
-    unset_path_exceptions -to   [get_ports {scan_out[*]}]
-    unset_case_analysis [get_ports scan_en]
-    set ::scan_enable_free 1
-    read_sdc $::env(SHIFT_SDC)
-}
-
-proc report_corners {label} {
-    foreach scene {slow fast} {
-        set corner [sta::find_scene $scene]
-        puts [format "eco: %-16s %s setup WNS %7.1f ps  TNS %10.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
-            $label $scene \
-            [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
-            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-            [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
-            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-    }
 }
 
 proc report_modes {label} {
@@ -67,6 +50,9 @@ proc report_modes {label} {
 # The kit has one set of extraction rules, read once for each corner.
 # The constraints are read again, so that the port budgets' reference
 # registers are chosen on the extracted tree, as in the final stage.
+# The estimate before it readies the estimates of single nets after the
+# edits (estimate_changed).
+estimate_parasitics -placement
 read_spef -corner slow $::env(START_SPEF)
 read_spef -corner fast $::env(START_SPEF)
 read_sdc $::env(FUNC_SDC)
@@ -77,42 +63,8 @@ report_modes "start"
 # ==================================================================
 
 remove_fillers
-
-# The three Vt flavours of a cell share one layout, so a master is
-# named without its flavour
-proc footprint {inst} {
-    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
-    return $name
-}
-
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        lassign [$inst getLocation] x y
-        dict set states [$inst getName] [list [footprint $inst] $x $y [$inst getOrient]]
-    }
-    return $states
-}
-
-proc net_terminals {net} {
-    set terminals {}
-    foreach iterm [$net getITerms] {
-        lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend terminals [$bterm getName]
-    }
-    return [lsort $terminals]
-}
-
 set cells_before [cell_states]
-set nets_before  {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    dict set nets_before [$net getName] [net_terminals $net]
-}
+set nets_before  [net_states]
 
 global_route -start_incremental
 
@@ -184,6 +136,11 @@ proc eco_remove {name} {
     set cell [[ord::get_db_block] findInst $name]
     lappend ::removed [list $name [[$cell getMaster] getName] "register not in the new netlist"]
     odb::dbInst_destroy $cell
+}
+
+# A new clock net, as the tree's nets are
+proc eco_clock_net {name} {
+    [[ord::get_db_block] findNet $name] setSigType CLOCK
 }
 
 set removed {}
@@ -267,41 +224,13 @@ close $channel
 # Placement of the new cells
 # ==================================================================
 
-# Cells of the signed-off database are locked, so that the legaliser
-# moves only the new and resized ones
-proc legalize {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
-            && [lindex [dict get $::cells_before $name] 0] eq [footprint $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![$inst isPlaced]} {
-            error "eco: [$inst getName] has no place"
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
 legalize
 
 # ==================================================================
 # Timing repair of the changed logic
 # ==================================================================
 
-# New nets get placement estimates and every other net keeps its
-# extracted parasitics
-estimate_parasitics -placement
-read_spef -corner slow $::env(START_SPEF)
-read_spef -corner fast $::env(START_SPEF)
+estimate_changed "edits"
 
 # Only new cells, cells with a changed endpoint, and nets that are new
 # or have new pins may change, so the repair keeps to the changed logic.
@@ -311,24 +240,13 @@ set end_cells {}
 foreach end $eco_ends {
     dict set end_cells [lindex $end 0] 1
 }
-set held_cells {}
-foreach inst [$block getInsts] {
+proc free_cell {inst} {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && ![dict exists $end_cells $name] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
+    return [expr {![dict exists $::cells_before $name] || [dict exists $::end_cells $name]}]
 }
-set held_nets {}
-foreach net [$block getNets] {
+proc free_net {net} {
     set name [$net getName]
-    if {[$net isSpecial] || [$net isDoNotTouch] || ![dict exists $nets_before $name]} {
-        continue
-    }
-    if {[dict get $nets_before $name] eq [net_terminals $net]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
+    return [expr {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_terminals $net]}]
 }
 
 # Every other endpoint is set false while the repair runs, because a
@@ -389,306 +307,12 @@ proc report_ends {label} {
 report_corners "changed func"
 report_ends "changed func"
 
-# The hold repair stops with RSZ-3009 where it picks a net none of whose
-# loads may change (run 23: an inverter three cells ahead of a new scan
-# flop's SI pin). Whatever it leaves gets delay buffers in front of the
-# changed endpoints, one at a time, while setup keeps its margin.
-set hold_buffers 0
-proc repair_hold {} {
-    if {[catch {
-        repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-            -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-    } message]} {
-        puts "eco: hold repair stopped: $message"
-    }
-
-    set margin $::env(ROUTE_HOLD_MARGIN)
-    foreach {name pin} $::end_pins {
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        lassign [$inst getLocation] x y
-        for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
-            set hold  [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            if {$hold >= $margin || $setup < $::env(SETUP_MARGIN) + $margin - $hold} {
-                break
-            }
-            set index $::hold_buffers
-            if {[catch {
-                insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-            } message]} {
-                puts "eco: no delay buffer in front of $name: $message"
-                break
-            }
-            incr ::hold_buffers
-        }
-    }
-    puts "eco: $::hold_buffers delay buffers in front of changed endpoints"
-}
-
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold
-report_corners "repaired func"
+hold_unchanged
+repair_passes $::env(ECO_REPAIR_PASSES)
 report_ends "repaired func"
 
-read_shift_sdc
-report_corners "changed shift"
-repair_hold
-report_corners "repaired shift"
-report_ends "repaired shift"
-
-# The delay buffers take setup slack from their endpoints
-read_sdc $::env(FUNC_SDC)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-report_corners "setup again"
-
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-
-legalize
-
 # ==================================================================
-# Nets to route again
+# Route of the changed nets
 # ==================================================================
 
-# A net is routed again when it is new, when its terminals changed, or
-# when one of its cells is new or moved
-set changed_cells {}
-set cells_after [cell_states]
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        dict set changed_cells $name 1
-    }
-}
-
-set dirty {}
-set dirty_names {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set reroute [expr {![dict exists $nets_before $name]
-                       || [dict get $nets_before $name] ne [net_terminals $net]}]
-    if {!$reroute} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set reroute 1
-                break
-            }
-        }
-    }
-    if {$reroute} {
-        lappend dirty $net
-        dict set dirty_names $name 1
-    }
-}
-set changed_nets [llength $dirty]
-
-# The cells next to a new one can lose the access points of their
-# routed pins, and the detailed router then stops on them (DRT-1231), so
-# their nets are routed again too, clock nets apart
-set height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [$block getDbUnitsPerMicron]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-}
-set neighbours {}
-dict for {name _} $changed_cells {
-    set box [[$block findInst $name] getBBox]
-    foreach y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] \
-            extra [list $margin 0 0] {
-        if {![dict exists $rows $y]} {
-            continue
-        }
-        foreach cell [dict get $rows $y] {
-            lassign $cell a b other
-            if {$b >= [$box xMin] - $extra && $a <= [$box xMax] + $extra && ![dict exists $changed_cells $other]} {
-                dict set neighbours $other 1
-            }
-        }
-    }
-}
-dict for {name _} $neighbours {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-            || [dict exists $dirty_names [$net getName]]} {
-            continue
-        }
-        dict set dirty_names [$net getName] 1
-        lappend dirty $net
-    }
-}
-
-# Nets whose pins had no access point in an earlier attempt
-set no_access_file $report_dir/no_access.nets
-if {[file exists $no_access_file]} {
-    set channel [open $no_access_file]
-    foreach name [split [string trim [read $channel]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: no net $name from $no_access_file"
-        }
-        if {![dict exists $dirty_names $name]} {
-            dict set dirty_names $name 1
-            lappend dirty $net
-        }
-    }
-    close $channel
-}
-
-set destroyed 0
-foreach net $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [dict size $changed_cells] cells new or moved, $changed_nets nets changed,\
-      [llength $dirty] nets to route again with their neighbours', $destroyed wires removed"
-
-set channel [open $report_dir/rerouted.txt w]
-foreach net $dirty {
-    puts $channel [$net getName]
-}
-close $channel
-
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-# The incremental global route leaves a net without guide when it takes
-# its pins for unchanged (run 22's second attempt: the output net of a
-# buffer that the last setup repair added had none, and the detailed
-# router left it without wire). Such a net moves to a new net of the same
-# name, which the incremental route then takes as changed.
-proc guideless_nets {} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {$terminals >= 2 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-
-proc renew_net {net} {
-    set block [ord::get_db_block]
-    set name  [$net getName]
-    $net rename "${name}__eco_old"
-    set fresh [odb::dbNet_create $block $name]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    return $fresh
-}
-
-set guideless [guideless_nets]
-puts "eco: [llength $guideless] nets without wire or guide after the incremental global route"
-if {[llength $guideless] > 0} {
-    global_route -start_incremental
-    foreach net $guideless {
-        puts "eco: net [$net getName] has no guide: [net_terminals $net]"
-        renew_net $net
-    }
-    global_route -end_incremental
-    set guideless [guideless_nets]
-    foreach net $guideless {
-        puts "eco: net [$net getName] still has no guide: [net_terminals $net]"
-    }
-    if {[llength $guideless] > 0} {
-        error "eco: [llength $guideless] nets without guide after a second incremental global route"
-    }
-}
-
-# ==================================================================
-# Detailed route of the changed nets
-# ==================================================================
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# On a pin without access point the router stops. The nets of such pins
-# go to a file, from which the next attempt (flow/eco.mk) routes them
-# again as well.
-if {[catch {
-    detailed_route \
-        -droute_end_iter      $::env(DRT_END_ITERATION) \
-        -output_drc           $report_dir/drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose              1
-} message]} {
-    set channel [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set nets {}
-    foreach {line pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [file tail $pin]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    if {[llength $nets] > 0} {
-        set channel [open $no_access_file a]
-        puts $channel [join [lsort -unique $nets] "\n"]
-        close $channel
-        puts "eco: [llength $nets] nets with pins without access point written to $no_access_file"
-    }
-    error "eco: detailed route stopped: $message"
-}
-
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-    set channel [open $report_dir/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "eco: $markers DRC markers"
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
-        incr unrouted
-        puts "eco: net [$net getName] has no wire: [net_terminals $net]"
-    }
-}
-puts "eco: $unrouted unrouted signal nets"
-
-write_db $::env(OUTPUT_ODB)
-
-if {$unrouted > 0} {
-    error "eco: $unrouted signal nets have no wire"
-}
+route_changed

@@ -909,16 +909,54 @@ def nearest_leaf(source, location):
     return best
 
 
+# The new registers of one leaf get a leaf buffer of their own: a copy
+# of the leaf's buffer, on the same input net, at the registers' centre.
+# Their clock then passes as many buffers of the same kind as their
+# neighbours' does, and the leaf's wire does not grow (run 25 hooked them
+# to the nearest leaf, whose clock pins then slewed 121.8 ps at TT, over
+# the 60 ps of the specification). A leaf that its clock gate or port
+# drives without a buffer takes the registers itself.
 clock_report = []
+leaf_groups = collections.defaultdict(list)
 for name in new_registers + [key[0] for key in clock_roots]:
     source = clock_source(eco, name)
     location = positions.get(escaped(name)) or centre(find_inst(name).getBBox())
     distance, net, sinks = nearest_leaf(source, location)
+    entry = {"register": name, "clock": f"{source[0]} {source[1]}", "leaf": net,
+             "sinks": sinks, "distance_um": round(distance / block.getDbUnitsPerMicron(), 1)}
+    clock_report.append(entry)
+    if name in new_registers:
+        leaf_groups[net].append((name, location, entry))
+        continue
     connect(escaped(name), "CLK", net)
-    if name not in new_registers:
-        seeds.add(find_inst(name).findITerm("CLK").getNet().getName())
-    clock_report.append({"register": name, "clock": f"{source[0]} {source[1]}", "leaf": net,
-                         "sinks": sinks, "distance_um": round(distance / block.getDbUnitsPerMicron(), 1)})
+    seeds.add(find_inst(name).findITerm("CLK").getNet().getName())
+
+leaf_buffers = 0
+for net_name in sorted(leaf_groups):
+    members = leaf_groups[net_name]
+    driver = driver_iterm(block.findNet(net_name))
+    leaf_cell = driver.getInst() if driver is not None else None
+    leaf_input = single_input(leaf_cell) if leaf_cell is not None else None
+    if leaf_input is None or not leaf_cell.getMaster().getName().startswith(("BUF", "CKINV", "INV")):
+        for name, _, entry in members:
+            connect(escaped(name), "CLK", net_name)
+            entry["leaf_buffer"] = None
+        continue
+    buffer = f"eco_leaf_{leaf_buffers}"
+    leaf_net_name = new_net(f"eco_leaf_net_{leaf_buffers}")
+    leaf_buffers += 1
+    lines.append(f"eco_clock_net {tcl(leaf_net_name)}")
+    add_cell(buffer, leaf_cell.getMaster().getName())
+    connect(buffer, leaf_input.getMTerm().getName(), leaf_input.getNet().getName())
+    connect(buffer, driver.getMTerm().getName(), leaf_net_name)
+    x = int(sum(location[0] for _, location, _ in members) / len(members))
+    y = int(sum(location[1] for _, location, _ in members) / len(members))
+    lines.append(f"eco_place {tcl(buffer)} {x} {y}")
+    for name, _, entry in members:
+        connect(escaped(name), "CLK", leaf_net_name)
+        entry["leaf_buffer"] = buffer
+print(f"eco_netlist: {leaf_buffers} leaf buffers for "
+      f"{sum(len(members) for members in leaf_groups.values())} new registers")
 
 # ==================================================================
 # Scan chains

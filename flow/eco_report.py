@@ -113,7 +113,10 @@ out(f"  nets rerouted     {len(rerouted):6d}  ({len(rerouted_first)} in the firs
 markers = re.findall(r"eco: (\d+) DRC markers", stage)
 out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the first round)")
 markers = re.findall(r"eco_repair: (\d+) DRC markers", second)
-out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the second round)")
+if "eco_repair: nothing misses" in second:
+    out("  DRC markers         none  (the second round found nothing to repair and routed nothing)")
+else:
+    out(f"  DRC markers       {markers[-1] if markers else 'not read':>6}  (detailed route of the second round)")
 out(f"  registers new     {len(plan['registers_new']):6d}")
 out(f"  registers removed {len(plan['registers_removed']):6d}")
 out(f"  logic ends changed {len(plan['ends_changed']):5d}")
@@ -123,8 +126,8 @@ out("")
 # Timing
 # ==================================================================
 
-out("Timing (ps; start and repair on the start's parasitics with estimates for new nets,")
-out("final on the parasitics extracted from the final database)")
+out("Timing (ps; first round on the start's extraction with estimates for the changed nets,")
+out("second round on the first round's extraction, final on the final database's)")
 pattern = re.compile(r"eco: (\S+ \S+)\s+(slow|fast) setup WNS\s+(\S+) ps\s+TNS\s+(\S+) ps\s+"
                      r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
 out(f"  {'step':18s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>9s} {'hold TNS':>10s}")
@@ -155,6 +158,8 @@ for item in plan["clocks"]:
     where = f"chain {chain['chain']} after {chain['after']}" if chain else "no chain"
     out(f"  {item['register']}")
     out(f"      clock {item['leaf']} ({item['clock']}, {item['sinks']} sinks, nearest {item['distance_um']} um)")
+    if item.get("leaf_buffer"):
+        out(f"      own leaf buffer {item['leaf_buffer']}, a copy of that leaf's buffer")
     out(f"      scan  {where}")
 out("")
 

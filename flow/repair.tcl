@@ -25,9 +25,33 @@ if {![grt::have_routes]} {
     error "repair: the database holds no global route"
 }
 
-# The parasitics come from a session of their own (extract.tcl)
+# Nets that the clock leaves stage left with guides and no wires; this
+# stage's detailed route routes them with its own
+set leaf_nets {}
+set channel [open $::env(LEAVES_NETS)]
+foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "repair: $name from $::env(LEAVES_NETS) is no net without wire"
+    }
+    lappend leaf_nets $net
+}
+close $channel
+puts "repair: [llength $leaf_nets] nets of moved clock leaves to route"
+
+# The parasitics come from a session of their own (extract.tcl). The
+# nets without wires then get placement estimates one at a time, since
+# read_spef drops the estimates of the nets that the file lacks; the
+# estimate of the whole design before it readies those of single nets,
+# and the repairs estimate the nets that they make or change.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
 read_spef -corner slow $::env(ROUTED_SPEF)
 read_spef -corner fast $::env(ROUTED_SPEF)
+foreach net $leaf_nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
 
 # The port budgets' reference registers are chosen on the extracted
 # tree, as sign-off chooses them, so the constraints come after it
@@ -185,6 +209,11 @@ foreach net [$block getNets] {
         }
     }
     if {$reroute} {
+        lappend dirty $net
+    }
+}
+foreach net $leaf_nets {
+    if {[lsearch -exact $dirty $net] < 0} {
         lappend dirty $net
     }
 }

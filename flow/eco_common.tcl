@@ -1,0 +1,482 @@
+# ------------------------------------------------------------------
+# eco_common.tcl : procedures of both ECO rounds (flow/eco.tcl and
+#                  flow/eco_repair.tcl)
+# ------------------------------------------------------------------
+
+# ::eco_label starts each message, and ::report_dir holds the round's
+# files. Both are set by the round before it sources this file.
+
+# Scan enable stays free, as in the flow's repairs
+proc read_shift_sdc {} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    unset_case_analysis [get_ports scan_en]
+    set ::scan_enable_free 1
+    read_sdc $::env(SHIFT_SDC)
+}
+
+proc report_corners {label} {
+    foreach scene {slow fast} {
+        set corner [sta::find_scene $scene]
+        puts [format "%s: %-16s %s setup WNS %7.1f ps  TNS %10.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
+            $::eco_label $label $scene \
+            [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+    }
+}
+
+# The three Vt flavours of a cell share one layout, so a master is
+# named without its flavour
+proc footprint {inst} {
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        dict set states [$inst getName] [list [footprint $inst] $x $y [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getName]
+    }
+    return [lsort $terminals]
+}
+
+proc net_states {} {
+    set states {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set states [$net getName] [net_terminals $net]
+        }
+    }
+    return $states
+}
+
+# Cells of the round's start are locked, so that the legaliser moves
+# only the new and resized ones
+proc legalize {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+            && [lindex [dict get $::cells_before $name] 0] eq [footprint $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} {
+            error "$::eco_label: [$inst getName] has no place"
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Cells new, moved or given another footprint against the round's start
+proc changed_cells {} {
+    set changed {}
+    dict for {name state} [cell_states] {
+        if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne $state} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Nets that are new, whose terminals changed, or one of whose cells is
+# new or moved, by name
+proc changed_nets {changed} {
+    set dirty {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set reroute [expr {![dict exists $::nets_before $name]
+                           || [dict get $::nets_before $name] ne [net_terminals $net]}]
+        if {!$reroute} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed [[$iterm getInst] getName]]} {
+                    set reroute 1
+                    break
+                }
+            }
+        }
+        if {$reroute} {
+            dict set dirty $name 1
+        }
+    }
+    return $dirty
+}
+
+# Placement estimates for the nets that the round has changed, one net
+# at a time, over the extraction that the round read: every other net
+# keeps its extraction. A changed net that kept its extraction would
+# lack its new loads, and a new net would have none. OpenSTA's read_spef
+# drops the estimates of the nets that the file does not hold, so the
+# estimates come after it, and the session must have called
+# estimate_parasitics once before it, without which the estimate of a
+# single net crashes. Run 25's first round read the start's parasitics
+# after its estimates, and so saw no wire on its new nets and the old
+# loads on rewired ones: SS setup +10.0 ps in the stage, -416.2 ps on
+# the final extraction.
+proc estimate_changed {label} {
+    set dirty [changed_nets [changed_cells]]
+    set channel [open $::report_dir/estimated_$label.nets w]
+    puts $channel [join [lsort [dict keys $dirty]] "\n"]
+    close $channel
+    foreach name [dict keys $dirty] {
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+            error "$::eco_label: no timing net $name"
+        }
+        est::estimate_parasitic_net $net
+    }
+    puts "$::eco_label: $label: [dict size $dirty] changed nets estimated, the others keep their extraction"
+}
+
+# The hold repair stops with RSZ-3009 where it picks a net none of whose
+# loads may change (run 23: an inverter three cells ahead of a new scan
+# flop's SI pin). Whatever it leaves gets delay buffers in front of the
+# changed endpoints, one at a time, while setup keeps its margin.
+set hold_buffers 0
+proc repair_hold {} {
+    if {[catch {
+        repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+            -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    } message]} {
+        puts "$::eco_label: hold repair stopped: $message"
+    }
+    set margin $::env(ROUTE_HOLD_MARGIN)
+    foreach {name pin} $::end_pins {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $margin || $setup < $::env(SETUP_MARGIN) + $margin - $hold} {
+                break
+            }
+            set index $::hold_buffers
+            if {[catch {
+                insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name ${::eco_label}_hold_$index -net_name ${::eco_label}_hold_net_$index
+            } message]} {
+                puts "$::eco_label: no delay buffer in front of $name: $message"
+                break
+            }
+            incr ::hold_buffers
+        }
+    }
+    puts "$::eco_label: $::hold_buffers delay buffers in front of changed endpoints"
+}
+
+# Worst setup and hold slack of the repaired endpoints, in ps
+proc end_slacks {} {
+    set setup 1e9
+    set hold  1e9
+    foreach {name pin} $::end_pins {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold  [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    return [list $setup $hold]
+}
+
+# Repair, legalisation and new estimates, until the endpoints meet
+# their margins on the legalised places or the passes run out. The
+# legaliser can put a new or resized cell some way from where the repair
+# left it, and the repair's own estimates do not see that (run 25's
+# second round read +10.2 ps at its worst endpoint, and the routed
+# database -111.6 ps).
+proc repair_passes {passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {[catch {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
+            puts "$::eco_label: design repair stopped: $message"
+        }
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_hold
+        report_corners "pass$pass func"
+        read_shift_sdc
+        repair_hold
+        report_corners "pass$pass shift"
+        read_sdc $::env(FUNC_SDC)
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        report_corners "pass$pass setup"
+
+        release_held
+        legalize
+        estimate_changed "pass_$pass"
+        hold_unchanged
+        lassign [end_slacks] setup hold
+        read_shift_sdc
+        lassign [end_slacks] _ shift_hold
+        read_sdc $::env(FUNC_SDC)
+        report_corners "pass$pass placed"
+        puts [format "%s: pass %d on legal places: changed ends setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+            $::eco_label $pass $setup $hold $shift_hold]
+        if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
+            break
+        }
+    }
+    release_held
+}
+
+# Cells and nets that may not change are held by dont_touch while the
+# repair runs: the round's procedure free_cell says which cells may
+# change, and free_net which nets
+proc hold_unchanged {} {
+    set ::held_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![free_cell $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::held_cells $inst
+        }
+    }
+    set ::held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [free_net $net]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+    }
+}
+
+proc release_held {} {
+    foreach inst $::held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $::held_nets {
+        $net setDoNotTouch 0
+    }
+    set ::held_cells {}
+    set ::held_nets {}
+}
+
+# Nets to route again: the changed ones, and the nets of the cells next
+# to a new or moved one, whose pins can lose their access points (the
+# detailed router then stops on them with DRT-1231), clock nets apart,
+# and the nets that an earlier attempt's stop named
+proc nets_to_route {} {
+    set block   [ord::get_db_block]
+    set changed [changed_cells]
+    set dirty_names [changed_nets $changed]
+    set ::changed_net_count [dict size $dirty_names]
+    set ::changed_cell_count [dict size $changed]
+
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set margin [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set neighbours {}
+    dict for {name _} $changed {
+        set box [[$block findInst $name] getBBox]
+        foreach y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] \
+                extra [list $margin 0 0] {
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            foreach cell [dict get $rows $y] {
+                lassign $cell a b other
+                if {$b >= [$box xMin] - $extra && $a <= [$box xMax] + $extra && ![dict exists $changed $other]} {
+                    dict set neighbours $other 1
+                }
+            }
+        }
+    }
+    dict for {name _} $neighbours {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            dict set dirty_names [$net getName] 1
+        }
+    }
+
+    set no_access_file $::report_dir/no_access.nets
+    if {[file exists $no_access_file]} {
+        set channel [open $no_access_file]
+        foreach name [split [string trim [read $channel]] "\n"] {
+            if {[$block findNet $name] eq "NULL"} {
+                error "$::eco_label: no net $name from $no_access_file"
+            }
+            dict set dirty_names $name 1
+        }
+        close $channel
+    }
+
+    set dirty {}
+    foreach name [lsort [dict keys $dirty_names]] {
+        lappend dirty [$block findNet $name]
+    }
+    return $dirty
+}
+
+# The incremental global route leaves a net without guide when it takes
+# its pins for unchanged (run 22's second attempt: the output net of a
+# buffer that the last setup repair added had none, and the detailed
+# router left it without wire). Such a net moves to a new net of the same
+# name, which the incremental route then takes as changed.
+proc guideless_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terminals >= 2 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc renew_net {net} {
+    set block [ord::get_db_block]
+    set name  [$net getName]
+    $net rename "${name}__eco_old"
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    return $fresh
+}
+
+# Wires of the changed nets go, the incremental global route gives them
+# guides, the detailed router routes them, and the database is written.
+# On a pin without access point the router stops: the nets of such pins
+# go to a file, from which the next attempt (flow/eco.mk) routes them
+# again as well.
+proc route_changed {} {
+    set block [ord::get_db_block]
+    set dirty [nets_to_route]
+    set destroyed 0
+    foreach net $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "$::eco_label: $::changed_cell_count cells new or moved, $::changed_net_count nets changed,\
+          [llength $dirty] nets to route again with their neighbours', $destroyed wires removed"
+    set channel [open $::report_dir/rerouted.txt w]
+    foreach net $dirty {
+        puts $channel [$net getName]
+    }
+    close $channel
+
+    global_route -end_incremental -congestion_report_file $::report_dir/congestion.rpt
+
+    set guideless [guideless_nets]
+    puts "$::eco_label: [llength $guideless] nets without wire or guide after the incremental global route"
+    if {[llength $guideless] > 0} {
+        global_route -start_incremental
+        foreach net $guideless {
+            puts "$::eco_label: net [$net getName] has no guide: [net_terminals $net]"
+            renew_net $net
+        }
+        global_route -end_incremental
+        set guideless [guideless_nets]
+        foreach net $guideless {
+            puts "$::eco_label: net [$net getName] still has no guide: [net_terminals $net]"
+        }
+        if {[llength $guideless] > 0} {
+            error "$::eco_label: [llength $guideless] nets without guide after a second incremental global route"
+        }
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+    if {[catch {
+        detailed_route \
+            -droute_end_iter      $::env(DRT_END_ITERATION) \
+            -output_drc           $::report_dir/drc.rpt \
+            -drc_report_iter_step 10 \
+            -verbose              1
+    } message]} {
+        set channel [open $::env(ECO_LOG)]
+        set text "[read $channel]\n$message"
+        close $channel
+        set nets {}
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [file tail $pin]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        if {[llength $nets] > 0} {
+            set channel [open $::report_dir/no_access.nets a]
+            puts $channel [join [lsort -unique $nets] "\n"]
+            close $channel
+            puts "$::eco_label: [llength [lsort -unique $nets]] nets with pins without access point written"
+        }
+        error "$::eco_label: detailed route stopped: $message"
+    }
+
+    set markers 0
+    if {[file exists $::report_dir/drc.rpt]} {
+        set channel [open $::report_dir/drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    puts "$::eco_label: $markers DRC markers"
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+            incr unrouted
+            puts "$::eco_label: net [$net getName] has no wire: [net_terminals $net]"
+        }
+    }
+    puts "$::eco_label: $unrouted unrouted signal nets"
+
+    write_db $::env(OUTPUT_ODB)
+
+    if {$unrouted > 0} {
+        error "$::eco_label: $unrouted signal nets have no wire"
+    }
+}
