@@ -55,17 +55,31 @@ in the following steps.
    (those far from constant only). New registers become scan flops of the
    same drive. Cells left without loads are removed.
 3. New cells are placed at the mean of the pins they reach and legalized
-   with every other cell locked. A new register is clocked from the nearest
-   leaf of its gated clock, and is stitched into the nearest chain of its
-   clock after the nearest flop, so the rest of the chain order is kept.
-4. Setup and hold are repaired at SS and FF in both modes on the changed
+   with every other cell locked. The new registers that share a nearest
+   leaf of their gated clock get a leaf buffer of their own, a copy of that
+   leaf's buffer on the same input net, placed at their centre, so that
+   their clock passes the same buffers as their neighbours' and the old
+   leaf's wire does not grow (run 25 hooked them to the nearest leaf, 33
+   to 38 um away, and their clock pins slewed up to 121.8 ps at TT). A new
+   register is stitched into the nearest chain of its clock after the
+   nearest flop, so the rest of the chain order is kept.
+4. The changed nets (new, with new or lost pins, or on a new or moved
+   cell) get placement estimates one net at a time over the start's
+   extraction, which every other net keeps. OpenSTA's ``read_spef`` drops
+   the estimates of the nets that the file lacks, so run 25's first
+   round, which estimated first and read the start's extraction after,
+   saw no wire on its new nets and the old loads on rewired ones. Setup
+   and hold are then repaired at SS and FF in both modes on the changed
    endpoints only. New cells, the cells at changed endpoints and the nets
    that are new or have new pins may change, and nothing else. The hold
    repair stops with RSZ-3009 when it picks a net none of whose loads may
    change, so a changed endpoint that it leaves short of the margin gets
    delay buffers (``BUFx2_ASAP7_75t_R``, at most four) in front of it, as
    long as its setup slack covers them. Setup is repaired once more after
-   them.
+   them. The repaired cells are legalized, their nets estimated again, and
+   the changed endpoints timed on those legal places; the repair runs
+   again while any of them misses, three passes at most
+   (``ECO_REPAIR_PASSES``).
 5. The changed nets and those of the cells next to new ones are routed
    again. A detailed route that stops on a pin without access point is run a
    second time with those pins' nets as well.
@@ -73,15 +87,16 @@ in the following steps.
    the output of a buffer that the setup repair added) moves to a new net
    of the same name, which a second incremental round routes; the stage
    stops before the detailed route if any such net is left.
-7. A second round (``flow/eco_repair.tcl``, target ``eco-repair``) repairs
-   on the routed database's own extraction, because the first round reads
-   the start's parasitics, in which a net that gained pins lacks its new
-   loads (run 25: SS setup +10.0 ps in the first round, -416.2 ps on the
-   extraction). It repairs the changed endpoints and every endpoint that
-   misses in either mode. The first round's new cells and rewired nets,
-   the start cells on rewired signal nets and the end cells may change;
-   a start cell that a new size moves is listed in ``eco.rpt``. Its
-   changed nets are routed again as in the first round.
+7. A second round (``flow/eco_repair.tcl``, target ``eco-repair``) reads
+   the routed database's own extraction, since the first round's figures
+   rest on estimates. Where no endpoint misses in either mode and no pin is
+   over its slew limit, it keeps the first round's database and routes
+   nothing. Otherwise it repairs the changed endpoints and every endpoint
+   that misses, in the same passes as the first round. The first round's
+   new cells and rewired nets, the start cells on rewired signal nets and
+   the end cells may change; a start cell that a new size moves is listed
+   in ``eco.rpt``. Its changed nets are routed again as in the first
+   round.
 8. Fill, views, parasitics and GDS are written by the frozen flow's final
    scripts.
 
@@ -94,8 +109,9 @@ patched copy's. The ``[frozen]`` table keeps the pins, their order, the
 outline and the placement of the signed-off database, with the cells that
 the change removes or moves, and the fill cells that it replaces, listed as
 exceptions. ``scripts/eco_frozen_except.py`` writes that list from
-``eco.rpt`` of the run that the configuration was written for, and it must
-be written again after a new run.
+``eco.rpt``; ``make eco-signoff`` writes it from the run's own report
+before it calls sign-off, and shows with ``git diff`` whether it changed
+against the committed list.
 
 The project's own checks run on the ECO's views under the names
 ``eco-check-floorplan``, ``eco-check-reset4``, ``eco-check-scan``,

@@ -227,9 +227,15 @@ eco-check-floorplan: $(ECO_REPORT)
 	$(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) \
 	  --placed $(ECO_FINAL_ODB) --settings $(ECO_BUILD)/floorplan.mk
 
-# SIGNOFF OPEN passes, since each of its misses stands in signoff/pending
+# SIGNOFF OPEN passes, since each of its misses stands in signoff/pending.
+# The frozen placement exceptions (the start cells that this run removed
+# or moved) are written into the configuration from this run's eco.rpt
+# first (scripts/eco_frozen_except.py), and git shows whether they
+# changed against the committed list.
 eco-signoff: $(ECO_REPORT)
 	mkdir -p $(ECO_LOGS)
+	python3 scripts/eco_frozen_except.py $(ECO_REPORT) signoff/otc_eco.toml
+	git diff --stat -- signoff/otc_eco.toml
 	status=0; \
 	signoff run signoff/otc_eco.toml -D eco_build=$(ECO_BUILD) -D eco_start=$(ECO_START_ODB) \
 	  -D func_sdc=$(FUNC_SDC) 2>&1 | tee $(ECO_LOGS)/signoff.log || status=1; \
