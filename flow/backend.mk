@@ -181,7 +181,7 @@ LEAVES_NETS := $(LEAVES_DIR)/moved.nets
 export LEAVES_NETS
 
 $(LEAVES_DIR)/leaves.stamp: $(ROUTE_ODB) FORCE
-	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl \
+	@scripts/stamp.sh $@ $(ROUTE_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/spef_merge.py \
 	  -- $(LEAVES_KEYS)
 
 $(LEAVES_ODB): $(LEAVES_DIR)/leaves.stamp
@@ -223,7 +223,7 @@ REPAIR_ODB := $(REPAIR_DIR)/$(DESIGN).odb
 repair: $(REPAIR_ODB)
 
 $(REPAIR_DIR)/repair.stamp: $(LEAVES_ODB) FORCE
-	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl $(NO_ACCESS_SEED) -- $(REPAIR_KEYS)
+	@scripts/stamp.sh $@ $(LEAVES_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/repair.tcl flow/slew_buffers.tcl flow/port_vt.tcl flow/parasitics.tcl flow/spef_merge.py $(NO_ACCESS_SEED) -- $(REPAIR_KEYS)
 
 # A later attempt routes the nets again whose pins had no access point
 # in an earlier one, and the nets of the changed cells' neighbours

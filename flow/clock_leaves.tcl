@@ -196,14 +196,10 @@ write_db $::env(OUTPUT_ODB)
 # ==================================================================
 
 # A check of the move: the moved nets get placement estimates and every
-# other net keeps its extraction. read_spef drops the estimates of the
-# nets that the file lacks, so the moved nets are estimated after it.
-# Sign-off's parasitics decide.
+# other net keeps its extraction (flow/parasitics.tcl). Sign-off's
+# parasitics decide.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
-read_spef $::env(ROUTED_SPEF)
-foreach name [dict keys $dirty] {
-    est::estimate_parasitic_net [sta::find_net $name]
-}
+source flow/parasitics.tcl
+read_with_estimates $::env(ROUTED_SPEF) $::env(LEAVES_NETS) $report_dir/parasitics {}
 report_leaves "moved" [leaf_slews]

@@ -92,7 +92,7 @@ ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
 
 ECO_INPUTS  = $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_SYNTH) $(ECO_START_CHAINS) \
               $(ECO_SYNTH_NETLIST) $(SDC_FILES) flow/eco_netlist.py flow/eco.tcl flow/eco_common.tcl \
-             
+              flow/parasitics.tcl flow/spef_merge.py
 
 # Both netlists are read by Yosys with the kit's cells as black boxes
 eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_verilog $(1); write_json $(2)'
@@ -136,7 +136,7 @@ eco-repair: $(ECO_REPAIR_ODB)
 
 $(ECO_REPAIR_DIR)/repair.stamp: $(ECO_ODB) FORCE
 	@scripts/stamp.sh $@ $(ECO_ODB) $(ECO_START_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl \
-	  flow/eco_changed.py flow/eco_repair.tcl flow/eco_common.tcl -- $(ECO_KEYS)
+	  flow/eco_changed.py flow/eco_repair.tcl flow/eco_common.tcl flow/parasitics.tcl flow/spef_merge.py -- $(ECO_KEYS)
 
 $(ECO_REPAIR_ODB): $(ECO_REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)

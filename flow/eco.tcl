@@ -50,9 +50,6 @@ proc report_modes {label} {
 # The kit has one set of extraction rules, read once for each corner.
 # The constraints are read again, so that the port budgets' reference
 # registers are chosen on the extracted tree, as in the final stage.
-# The estimate before it readies the estimates of single nets after the
-# edits (estimate_changed).
-estimate_parasitics -placement
 read_spef -corner slow $::env(START_SPEF)
 read_spef -corner fast $::env(START_SPEF)
 read_sdc $::env(FUNC_SDC)
@@ -230,16 +227,41 @@ legalize
 # Timing repair of the changed logic
 # ==================================================================
 
-estimate_changed "edits"
+estimate_changed "edits" $::env(START_SPEF)
 
-# Only new cells, cells with a changed endpoint, and nets that are new
-# or have new pins may change, so the repair keeps to the changed logic.
+# Only new cells, cells with a changed endpoint, the start cells on
+# rewired nets, and nets that are new or have new pins may change, so
+# the repair keeps to the changed logic.
 # A hold buffer goes in front of an endpoint, which the repair refuses
 # on a cell that it may not touch.
 set end_cells {}
 foreach end $eco_ends {
     dict set end_cells [lindex $end 0] 1
 }
+
+# The start cells on a net that gained or lost pins may change as well,
+# so that the repair can size the drivers of the nets that now reach the
+# new logic (run 25 freed them in its second round only). A start cell
+# that its new size moves is listed in eco.rpt and in the frozen
+# exceptions.
+set boundary 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $nets_before $name]
+        || [dict get $nets_before $name] eq [net_terminals $net]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isBlock] && [dict exists $cells_before [$inst getName]]
+            && ![dict exists $end_cells [$inst getName]]} {
+            dict set end_cells [$inst getName] 1
+            incr boundary
+        }
+    }
+}
+puts "eco: $boundary start cells on rewired nets may change"
+
 proc free_cell {inst} {
     set name [$inst getName]
     return [expr {![dict exists $::cells_before $name] || [dict exists $::end_cells $name]}]
@@ -308,7 +330,7 @@ report_corners "changed func"
 report_ends "changed func"
 
 hold_unchanged
-repair_passes $::env(ECO_REPAIR_PASSES)
+repair_passes $::env(START_SPEF) $::env(ECO_REPAIR_PASSES)
 report_ends "repaired func"
 
 # ==================================================================

@@ -6,6 +6,8 @@
 # ::eco_label starts each message, and ::report_dir holds the round's
 # files. Both are set by the round before it sources this file.
 
+source flow/parasitics.tcl
+
 # Scan enable stays free, as in the flow's repairs
 proc read_shift_sdc {} {
     unset_path_exceptions -from [get_ports {scan_in[*]}]
@@ -125,29 +127,20 @@ proc changed_nets {changed} {
     return $dirty
 }
 
-# Placement estimates for the nets that the round has changed, one net
-# at a time, over the extraction that the round read: every other net
-# keeps its extraction. A changed net that kept its extraction would
-# lack its new loads, and a new net would have none. OpenSTA's read_spef
-# drops the estimates of the nets that the file does not hold, so the
-# estimates come after it, and the session must have called
-# estimate_parasitics once before it, without which the estimate of a
-# single net crashes. Run 25's first round read the start's parasitics
-# after its estimates, and so saw no wire on its new nets and the old
-# loads on rewired ones: SS setup +10.0 ps in the stage, -416.2 ps on
-# the final extraction.
-proc estimate_changed {label} {
+# Placement estimates for the nets that the round has changed (new,
+# rewired, or on a new or moved cell), over the extraction BASE, which
+# every other net keeps (flow/parasitics.tcl). A changed net that kept
+# its extraction would lack its new loads, and a new net would have no
+# wire: run 25's first round read the start's extraction after its
+# estimates, which read_spef then dropped, and timed its changed ends
+# at SS +10.0 ps in the stage and -416.2 ps on the final extraction.
+proc estimate_changed {label base} {
     set dirty [changed_nets [changed_cells]]
-    set channel [open $::report_dir/estimated_$label.nets w]
+    set listing $::report_dir/estimated_$label.nets
+    set channel [open $listing w]
     puts $channel [join [lsort [dict keys $dirty]] "\n"]
     close $channel
-    foreach name [dict keys $dirty] {
-        set net [sta::find_net $name]
-        if {$net eq "NULL" || $net eq ""} {
-            error "$::eco_label: no timing net $name"
-        }
-        est::estimate_parasitic_net $net
-    }
+    read_with_estimates $base $listing $::report_dir/parasitics_$label {slow fast}
     puts "$::eco_label: $label: [dict size $dirty] changed nets estimated, the others keep their extraction"
 }
 
@@ -202,30 +195,41 @@ proc end_slacks {} {
     return [list $setup $hold]
 }
 
+# The setup repair neither removes nor inserts buffers, and sizes, swaps
+# pins, clones and splits loads only; the design repair buffers long
+# wires. In trials of the first round on a global route of run 26's
+# clock tree database, the setup repair's buffer removal stopped on
+# GRT-0703 (no segment connects to the pin position) once the hold
+# repair's delay buffers stood in front of the changed ends, and its
+# buffering strung 60 BUFx3 in series at one start register's output,
+# which left SS setup at -222.2 ps after three passes; without either,
+# and with the start cells on rewired nets free, the first pass ended at
+# -6.7 ps.
+#
 # Repair, legalisation and new estimates, until the endpoints meet
 # their margins on the legalised places or the passes run out. The
 # legaliser can put a new or resized cell some way from where the repair
 # left it, and the repair's own estimates do not see that (run 25's
 # second round read +10.2 ps at its worst endpoint, and the routed
 # database -111.6 ps).
-proc repair_passes {passes} {
+proc repair_passes {base passes} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         if {[catch {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
             puts "$::eco_label: design repair stopped: $message"
         }
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(SETUP_MARGIN)
         repair_hold
         report_corners "pass$pass func"
         read_shift_sdc
         repair_hold
         report_corners "pass$pass shift"
         read_sdc $::env(FUNC_SDC)
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(SETUP_MARGIN)
         report_corners "pass$pass setup"
 
         release_held
         legalize
-        estimate_changed "pass_$pass"
+        estimate_changed "pass_$pass" $base
         hold_unchanged
         lassign [end_slacks] setup hold
         read_shift_sdc

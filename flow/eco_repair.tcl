@@ -44,8 +44,7 @@ if {![grt::have_routes]} {
 }
 
 # Every routed net gets its extraction, and the nets that the repair
-# makes or changes get estimates (estimate_changed), which the estimate
-# before the extraction readies
+# makes or changes get estimates (estimate_changed)
 estimate_parasitics -placement
 read_spef -corner slow $::env(ROUTED_SPEF)
 read_spef -corner fast $::env(ROUTED_SPEF)
@@ -206,7 +205,7 @@ report_corners "changed func"
 # ==================================================================
 
 hold_unchanged
-repair_passes $::env(ECO_REPAIR_PASSES)
+repair_passes $::env(ROUTED_SPEF) $::env(ECO_REPAIR_PASSES)
 
 foreach {name pin} $end_pins {
     puts [format "eco_repair: end %-60s setup %8.1f ps  hold %8.1f ps" $name \

@@ -39,19 +39,13 @@ foreach name [split [string trim [read $channel]] "\n"] {
 close $channel
 puts "repair: [llength $leaf_nets] nets of moved clock leaves to route"
 
-# The parasitics come from a session of their own (extract.tcl). The
-# nets without wires then get placement estimates one at a time, since
-# read_spef drops the estimates of the nets that the file lacks; the
-# estimate of the whole design before it readies those of single nets,
-# and the repairs estimate the nets that they make or change.
+# The parasitics come from a session of their own (extract.tcl), and
+# the nets without wires get placement estimates (flow/parasitics.tcl).
+# The repairs estimate the nets that they make or change.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
-read_spef -corner slow $::env(ROUTED_SPEF)
-read_spef -corner fast $::env(ROUTED_SPEF)
-foreach net $leaf_nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-}
+source flow/parasitics.tcl
+read_with_estimates $::env(ROUTED_SPEF) $::env(LEAVES_NETS) $report_dir/parasitics {slow fast}
 
 # The port budgets' reference registers are chosen on the extracted
 # tree, as sign-off chooses them, so the constraints come after it
