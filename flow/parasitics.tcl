@@ -16,8 +16,10 @@
 # estimate_parasitics left the other nets with their pin capacitance
 # only), so each corner reads one complete file, which flow/spef_merge.py
 # writes from BASE and the estimates. The estimate of single nets in the
-# session (est::estimate_parasitic_net) made the later repair stop on
-# GRT-0703 inside an incremental global route, so it is not used.
+# session (est::estimate_parasitic_net) gave the same figures in a trial,
+# but after the ECO's netlist edits the next repair stopped on EST-0104
+# (inconsistent parasitics state) unless the whole design was estimated
+# and the extraction read again first, so the files are used throughout.
 proc read_with_estimates {base nets stem corners} {
     set channel [open $nets]
     set text [string trim [read $channel]]
