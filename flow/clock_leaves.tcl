@@ -38,7 +38,8 @@ proc leaf_slews {} {
         if {$net eq ""} {
             continue
         }
-        set name  [get_full_name $net]
+        # the database's name, which keeps its escapes
+        set name  [[sta::sta_to_db_net $net] getName]
         set slew  [get_property $pin slew_max]
         if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
             dict set worst $name $slew
