@@ -96,14 +96,21 @@ ci: check-bench early check-floorplan
 # passes, since each of its misses stands in signoff/pending.
 OWN_CHECKS := check-floorplan check-reset4 check-scan check-vt check-clocks check-idle
 
+# The own checks run while sign-off does, since together they stay well
+# inside the machine's memory; the two sign-off runs and the detailed
+# routes do not overlap (run 26: a sign-off run beside the ECO's detailed
+# route took the machine to its last 5 GB, and was stopped).
 signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS) $(ECO_REPORT) $(ECO_VIEWS)
 	mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/otc.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	tail -n 1 $(LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	signoff run signoff/otc.toml > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(LOGS)/$$check.log \
+	  $(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
 	    || { echo "FAIL $$check"; status=1; }; \
+	  tail -n 1 $(LOGS)/$$check.log; \
 	done; \
+	wait $$run || status=1; \
+	cat $(LOGS)/signoff.log; \
+	tail -n 1 $(LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

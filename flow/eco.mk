@@ -238,10 +238,13 @@ eco-signoff: $(ECO_REPORT)
 	git diff --stat -- signoff/otc_eco.toml
 	status=0; \
 	signoff run signoff/otc_eco.toml -D eco_build=$(ECO_BUILD) -D eco_start=$(ECO_START_ODB) \
-	  -D func_sdc=$(FUNC_SDC) 2>&1 | tee $(ECO_LOGS)/signoff.log || status=1; \
-	tail -n 1 $(ECO_LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	  -D func_sdc=$(FUNC_SDC) > $(ECO_LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(ECO_LOGS)/$$check.log \
+	  $(MAKE) --no-print-directory $$check > $(ECO_LOGS)/$$check.log 2>&1 \
 	    || { echo "FAIL $$check"; status=1; }; \
+	  tail -n 1 $(ECO_LOGS)/$$check.log; \
 	done; \
+	wait $$run || status=1; \
+	cat $(ECO_LOGS)/signoff.log; \
+	tail -n 1 $(ECO_LOGS)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	exit $$status
