@@ -81,8 +81,12 @@ in the following steps.
    again while any of them misses, three passes at most
    (``ECO_REPAIR_PASSES``).
 5. The changed nets and those of the cells next to new ones are routed
-   again. A detailed route that stops on a pin without access point is run a
-   second time with those pins' nets as well.
+   again. A detailed route that stops on a pin without access point
+   (DRT-1231) is run a second time with those pins' nets as well; make
+   reads the pins from the tool's standard output, since the log that the
+   tool writes itself lacked the router's last lines in run 27. The first
+   round starts with the pin that run 27 stopped on
+   (``flow/eco_no_access.pins``).
 6. A net that the incremental global route leaves without guide (seen on
    the output of a buffer that the setup repair added) moves to a new net
    of the same name, which a second incremental round routes; the stage

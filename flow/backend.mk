@@ -230,7 +230,9 @@ $(REPAIR_DIR)/repair.stamp: $(LEAVES_ODB) FORCE
 # (flow/repair.tcl). The pins found stay for as long as the routed
 # database does, so a stage stopped and started again keeps them, and an
 # attempt that finds no new pin ends the stage, since it would only
-# repeat itself.
+# repeat itself. The pins are read from the tool's standard output, since
+# the log that the tool writes itself can lack its last lines (the ECO's
+# first attempt in run 27).
 $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	mkdir -p $(@D)
 	INPUT_ODB=$(LEAVES_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
@@ -241,9 +243,10 @@ $(REPAIR_ODB): $(REPAIR_DIR)/repair.stamp
 	  found=$$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(LEAVES_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	    REPAIR_LOG=$(@D)/repair_$$attempt.log \
-	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl && exit 0; \
+	    $(TIME) $(@D)/repair_$$attempt.time $(OPENROAD) -log $(@D)/repair_$$attempt.log flow/repair.tcl \
+	    2>&1 | tee $(@D)/repair_$$attempt.out && exit 0; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	    $(@D)/repair_$$attempt.log >> $(NO_ACCESS_PINS); \
+	    $(@D)/repair_$$attempt.out >> $(NO_ACCESS_PINS); \
 	  test $$(sort -u $(NO_ACCESS_PINS) 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1

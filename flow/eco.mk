@@ -92,7 +92,7 @@ ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
 
 ECO_INPUTS  = $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_SYNTH) $(ECO_START_CHAINS) \
               $(ECO_SYNTH_NETLIST) $(SDC_FILES) flow/eco_netlist.py flow/eco.tcl flow/eco_common.tcl \
-              flow/parasitics.tcl flow/spef_merge.py
+              flow/parasitics.tcl flow/spef_merge.py $(ECO_NO_ACCESS_SEED)
 
 # Both netlists are read by Yosys with the kit's cells as black boxes
 eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_verilog $(1); write_json $(2)'
@@ -100,8 +100,16 @@ eco_json = yosys -q -p 'read_liberty -lib $(SYNTH_LIBS) $(MACRO_LIBS); read_veri
 $(ECO_DIR)/eco.stamp: $(ECO_START_ODB) $(ECO_SYNTH_NETLIST) FORCE
 	@scripts/stamp.sh $@ $(ECO_INPUTS) -- $(ECO_KEYS)
 
+# The pin that run 27's first round stopped on (DRT-1231) on run 26's
+# final database, whose net each first round routes again from its first
+# attempt; a pin that is on no net stops the stage
+ECO_NO_ACCESS_SEED := flow/eco_no_access.pins
+
 # A second attempt routes the nets again whose pins had no access point
-# in the first one, as the routed repair does
+# in the first one, as the routed repair does. The pins are read from the
+# tool's standard output once it has closed: the log that the tool writes
+# itself lacked the router's last lines (run 27's first attempt stopped
+# on DRT-1231 at a pin that only the standard output named).
 $(ECO_ODB): $(ECO_DIR)/eco.stamp
 	mkdir -p $(@D)
 	$(call eco_json,$(ECO_START_SYNTH),$(@D)/start.json)
@@ -110,12 +118,16 @@ $(ECO_ODB): $(ECO_DIR)/eco.stamp
 	  CHAINS_IN=$(ECO_START_CHAINS) CHAINS_OUT=$(@D)/chains.json EDITS_TCL=$(@D)/edits.tcl \
 	  PLAN_JSON=$(@D)/plan.json \
 	  $(ECO_OPENROAD_PY) flow/eco_netlist.py 2>&1 | tee $(@D)/netlist.log
-	rm -f $(@D)/no_access.nets
+	cp $(ECO_NO_ACCESS_SEED) $(@D)/no_access.pins
 	for attempt in 1 2; do \
+	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(ECO_START_ODB) START_SPEF=$(ECO_START_SPEF) EDITS_TCL=$(@D)/edits.tcl \
-	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) ECO_LOG=$(@D)/eco_$$attempt.log \
-	    $(TIME) $(@D)/eco_$$attempt.time $(ECO_OPENROAD) -log $(@D)/eco_$$attempt.log flow/eco.tcl && exit 0; \
-	  test -s $(@D)/no_access.nets || exit 1; \
+	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	    $(TIME) $(@D)/eco_$$attempt.time $(ECO_OPENROAD) -log $(@D)/eco_$$attempt.log flow/eco.tcl \
+	    2>&1 | tee $(@D)/eco_$$attempt.out && exit 0; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(@D)/eco_$$attempt.out >> $(@D)/no_access.pins; \
+	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1
 
@@ -144,12 +156,16 @@ $(ECO_REPAIR_ODB): $(ECO_REPAIR_DIR)/repair.stamp
 	  $(ECO_OPENROAD_PY) flow/eco_changed.py 2>&1 | tee $(@D)/changed.log
 	INPUT_ODB=$(ECO_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
 	  $(TIME) $(@D)/extract.time $(ECO_OPENROAD) -log $(@D)/extract.log flow/extract.tcl
-	rm -f $(@D)/no_access.nets
+	rm -f $(@D)/no_access.pins
 	for attempt in 1 2; do \
+	  found=$$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true); \
 	  INPUT_ODB=$(ECO_ODB) ROUTED_SPEF=$(@D)/routed.spef CHANGED_TCL=$(@D)/changed.tcl \
-	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) ECO_LOG=$(@D)/repair_$$attempt.log \
-	    $(TIME) $(@D)/repair_$$attempt.time $(ECO_OPENROAD) -log $(@D)/repair_$$attempt.log flow/eco_repair.tcl && exit 0; \
-	  test -s $(@D)/no_access.nets || exit 1; \
+	    OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	    $(TIME) $(@D)/repair_$$attempt.time $(ECO_OPENROAD) -log $(@D)/repair_$$attempt.log flow/eco_repair.tcl \
+	    2>&1 | tee $(@D)/repair_$$attempt.out && exit 0; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(@D)/repair_$$attempt.out >> $(@D)/no_access.pins; \
+	  test $$(sort -u $(@D)/no_access.pins 2>/dev/null | wc -l || true) -gt $$found || exit 1; \
 	done; \
 	exit 1
 

@@ -324,14 +324,19 @@ proc nets_to_route {} {
         }
     }
 
-    set no_access_file $::report_dir/no_access.nets
+    # Pins are kept rather than nets, since the edits and repairs can
+    # give a pin another net
+    set no_access_file $::report_dir/no_access.pins
     if {[file exists $no_access_file]} {
         set channel [open $no_access_file]
-        foreach name [split [string trim [read $channel]] "\n"] {
-            if {[$block findNet $name] eq "NULL"} {
-                error "$::eco_label: no net $name from $no_access_file"
+        foreach pin [lsort -unique [split [string trim [read $channel]] "\n"]] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"
+                || [set net [$iterm getNet]] eq "NULL"} {
+                error "$::eco_label: pin $pin from $no_access_file is on no net"
             }
-            dict set dirty_names $name 1
+            dict set dirty_names [$net getName] 1
+            puts "$::eco_label: net [$net getName] routed again, its pin $pin had no access point before"
         }
         close $channel
     }
@@ -382,9 +387,6 @@ proc renew_net {net} {
 
 # Wires of the changed nets go, the incremental global route gives them
 # guides, the detailed router routes them, and the database is written.
-# On a pin without access point the router stops: the nets of such pins
-# go to a file, from which the next attempt (flow/eco.mk) routes them
-# again as well.
 proc route_changed {} {
     set block [ord::get_db_block]
     set dirty [nets_to_route]
@@ -427,6 +429,9 @@ proc route_changed {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                        -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+    # On a pin without access point the router stops. make reads such
+    # pins from the tool's standard output (flow/eco.mk), and the next
+    # attempt routes their nets again as well.
     if {[catch {
         detailed_route \
             -droute_end_iter      $::env(DRT_END_ITERATION) \
@@ -434,26 +439,6 @@ proc route_changed {} {
             -drc_report_iter_step 10 \
             -verbose              1
     } message]} {
-        set channel [open $::env(ECO_LOG)]
-        set text "[read $channel]\n$message"
-        close $channel
-        set nets {}
-        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set iterm [$inst findITerm [file tail $pin]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend nets [[$iterm getNet] getName]
-            }
-        }
-        if {[llength $nets] > 0} {
-            set channel [open $::report_dir/no_access.nets a]
-            puts $channel [join [lsort -unique $nets] "\n"]
-            close $channel
-            puts "$::eco_label: [llength [lsort -unique $nets]] nets with pins without access point written"
-        }
         error "$::eco_label: detailed route stopped: $message"
     }
 

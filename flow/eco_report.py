@@ -76,13 +76,15 @@ rerouted_second = read(os.path.join(REPAIR_DIR, "rerouted.txt")).split()
 rerouted = sorted(set(rerouted_first) | set(rerouted_second))
 
 # The last attempt of the stage holds the figures
-logs = sorted(glob.glob(os.path.join(ECO_DIR, "eco_*.log")))
+# from the tool's standard output, which holds every line (the log that
+# the tool writes itself lacked its last lines in run 27)
+logs = sorted(glob.glob(os.path.join(ECO_DIR, "eco_*.out")))
 if not logs:
-    fail(f"no stage log in {ECO_DIR}")
+    fail(f"no stage output in {ECO_DIR}")
 stage = read(logs[-1])
-repair_logs = sorted(glob.glob(os.path.join(REPAIR_DIR, "repair_*.log")))
+repair_logs = sorted(glob.glob(os.path.join(REPAIR_DIR, "repair_*.out")))
 if not repair_logs:
-    fail(f"no second round log in {REPAIR_DIR}")
+    fail(f"no second round output in {REPAIR_DIR}")
 second = read(repair_logs[-1])
 final_log = read(os.path.join(FINAL_DIR, "final.log"))
 
