@@ -193,10 +193,12 @@ File                Process  Supply   Temperature
 Each corner's model is written in an OpenSTA session of its own, because with
 several corners loaded the fast model would take the slow corner's
 clock-to-output and hide hold misses at the chip level. In the views of run
-24 (``make views`` on run 24's final database, commit b7538cc), the
+26 (``make views`` on run 26's final database, commit 46a3d12), the
 clock-to-output arc from ``core_clk`` to ``fetch_rsp_valid`` (rising) is
-814.0, 608.9 and 497.6 ps at SS, TT and FF, and the one from ``axi_clk`` to
-``s_axi_rvalid`` 664.7, 467.1 and 356.3 ps, as the readback log lists them.
+813.1, 608.4 and 497.3 ps at SS, TT and FF, and the one from ``axi_clk`` to
+``s_axi_rvalid`` 665.7, 467.7 and 356.7 ps, as the readback log lists them
+(run 24's views, commit b7538cc: 814.0, 608.9 and 497.6 ps, and 664.7, 467.1
+and 356.3 ps).
 
 The timing models describe the functional mode only, so scan shift must be
 timed from the netlist, parasitics and shift constraints. Inputs that reach no

@@ -59,8 +59,9 @@ in the following steps.
    leaf of their gated clock get a leaf buffer of their own, a copy of that
    leaf's buffer on the same input net, placed at their centre, so that
    their clock passes the same buffers as their neighbours' and the old
-   leaf's wire does not grow (run 25 hooked them to the nearest leaf, 33
-   to 38 um away, and their clock pins slewed up to 121.8 ps at TT). A new
+   leaf's wire does not grow (run 25 hooked them to the nearest leaf,
+   and their clock pins slewed up to 121.8 ps at TT; in run 27's plan the
+   nearest sinks of those leaves stood 21 to 38 um from the new registers). A new
    register is stitched into the nearest chain of its clock after the
    nearest flop, so the rest of the chain order is kept.
 4. The changed nets (new, with new or lost pins, or on a new or moved

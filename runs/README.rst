@@ -40,6 +40,8 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 23   E, 55,116 cells  308.34 x 154.17  final      +12.8     0.0        -30.3      0         0    not read      `clock_leaves.rst`_
 24   E, 55,116 cells  308.34 x 154.17  signoff    +10.4     0.0        +5.6       0         0    26,790 (59%)  `clock_leaves.rst`_
 25   F, 55,518 cells  308.34 x 154.17  signoff    -111.6    -565.0     -5.7       0         0    not read      `eco_run25.rst`_
+26   E, 55,116 cells  308.34 x 154.17  signoff    +10.2     0.0        +9.5       0         0    26,787 (59%)  `run26.rst`_
+27   F, 55,518 cells  308.34 x 154.17  ECO stop   +0.0      0.0        +12.2                     not read      `eco_run27.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -106,6 +108,16 @@ sign-off's on ``signoff/otc_eco.toml``: setup at SS and hold at FF in the
 functional mode, SIGNOFF OPEN with its misses in ``signoff/pending``
 (``eco_run25.rst``).
 
+Run 26 is a whole build of ``otc`` from an empty build folder on a clean
+clone (``runs/run26.rst``), in which the clock leaves stage leaves its moved
+nets to the routed repair's detailed route, so that the two stages share
+one detailed route; its figures are sign-off's. Run 27 is the reworked ECO
+stage on run 26's final database; its first round stopped in its detailed
+route on DRT-1231, so its row gives the round's own figures on legal places
+with estimates for the changed nets, before routing (``runs/eco_run27.rst``).
+
+.. _run26.rst: run26.rst
+.. _eco_run27.rst: eco_run27.rst
 .. _clock_leaves.rst: clock_leaves.rst
 .. _eco_run25.rst: eco_run25.rst
 .. _eco_run22.rst: eco_run22.rst

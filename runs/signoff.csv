@@ -3,18 +3,18 @@ otc,bench_build_ops_per_cycle,4
 otc,bench_cycles,3961
 otc,bench_fetch_first_group_cycles,5
 otc,bench_fetch_groups_per_cycle,1
-otc,cell_area_um2,9728.81
+otc,cell_area_um2,9726.22
 otc,core_area_um2,45557.4
 otc,die_area_um2,47536.8
 otc,excepted_endpoints,32
 otc,exceptions,4
-otc,hold_slack_ns,0.005576
+otc,hold_slack_ns,0.009473
 otc,period_ns,1.111
-otc,power_mw,48.819
-otc,setup_slack_ns,0.010423
+otc,power_mw,48.8176
+otc,setup_slack_ns,0.010204
 otc,synth_cells,55116
 otc,timed_endpoints,50006
-otc,wire_length_um,675424
+otc,wire_length_um,675223
 otc_eco,bench_build_ops_per_cycle,4
 otc_eco,bench_cycles,3961
 otc_eco,bench_fetch_first_group_cycles,5
