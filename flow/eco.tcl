@@ -271,50 +271,9 @@ proc free_net {net} {
     return [expr {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_terminals $net]}]
 }
 
-# Every other endpoint is set false while the repair runs, because a
-# miss that the repair may not touch stops it before it reaches the
-# changed ones
-set end_pins {}
-foreach end $eco_ends {
-    lassign $end name pin
-    set found [sta::find_pin "$name/$pin"]
-    if {$found eq "NULL"} {
-        error "eco: no timing pin $name/$pin"
-    }
-    dict set end_pins [get_full_name $found] $found
-}
-foreach port $eco_end_ports {
-    dict set end_pins $port [get_ports $port]
-}
-
-set other_ends {}
-foreach pin [all_registers -data_pins] {
-    if {![dict exists $end_pins [get_full_name $pin]]} {
-        lappend other_ends $pin
-    }
-}
-foreach inst [$block getInsts] {
-    set gate [string match "ICG*" [[$inst getMaster] getName]]
-    if {![$inst isBlock] && !$gate} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string tolower $name] eq "clk"
-            || ($gate && $name ne "ENA")} {
-            continue
-        }
-        set pin [sta::find_pin "[$inst getName]/$name"]
-        if {![dict exists $end_pins [get_full_name $pin]]} {
-            lappend other_ends $pin
-        }
-    }
-}
-foreach port [all_outputs] {
-    if {![dict exists $end_pins [get_full_name $port]]} {
-        lappend other_ends $port
-    }
-}
+# Every other endpoint is set false while the repair runs
+set end_pins   [changed_end_pins $eco_ends $eco_end_ports]
+set other_ends [other_endpoints $end_pins]
 set_false_path -to $other_ends
 puts "eco: [dict size $end_pins] changed endpoints, [llength $other_ends] others set false"
 

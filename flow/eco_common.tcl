@@ -184,6 +184,60 @@ proc repair_hold {} {
     puts "$::eco_label: $::hold_buffers delay buffers in front of changed endpoints"
 }
 
+# The timing pins of the changed ends (cell and pin name pairs) and of
+# the changed output ports, by name
+proc changed_end_pins {ends ports} {
+    set pins {}
+    foreach end $ends {
+        lassign $end name pin
+        set found [sta::find_pin "$name/$pin"]
+        if {$found eq "NULL"} {
+            error "$::eco_label: no timing pin $name/$pin"
+        }
+        dict set pins [get_full_name $found] $found
+    }
+    foreach port $ports {
+        dict set pins $port [get_ports $port]
+    }
+    return $pins
+}
+
+# Every endpoint that the dictionary of repaired ends lacks: register
+# data pins, macro inputs, clock gate enables and output ports. They are
+# set false while the repair runs, because a miss that it may not touch
+# stops it before it reaches the changed ones.
+proc other_endpoints {end_pins} {
+    set others {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $end_pins [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set gate [string match "ICG*" [[$inst getMaster] getName]]
+        if {![$inst isBlock] && !$gate} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string tolower $name] eq "clk"
+                || ($gate && $name ne "ENA")} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/$name"]
+            if {![dict exists $end_pins [get_full_name $pin]]} {
+                lappend others $pin
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        if {![dict exists $end_pins [get_full_name $port]]} {
+            lappend others $port
+        }
+    }
+    return $others
+}
+
 # Worst setup and hold slack of the repaired endpoints, in ps
 proc end_slacks {} {
     set setup 1e9

@@ -147,18 +147,7 @@ proc free_net {net} {
 puts "eco_repair: [dict size $free_cells] cells and [dict size $free_nets] nets may change"
 
 # The other endpoints are set false, as in the first round
-set end_pins {}
-foreach end $eco_ends {
-    lassign $end name pin
-    set found [sta::find_pin "$name/$pin"]
-    if {$found eq "NULL"} {
-        error "eco_repair: no timing pin $name/$pin"
-    }
-    dict set end_pins [get_full_name $found] $found
-}
-foreach port $eco_end_ports {
-    dict set end_pins $port [get_ports $port]
-}
+set end_pins [changed_end_pins $eco_ends $eco_end_ports]
 set changed_ends [dict size $end_pins]
 foreach {name pin} $extra_ends {
     if {![dict exists $end_pins $name]} {
@@ -166,34 +155,7 @@ foreach {name pin} $extra_ends {
         dict set end_pins $name $pin
     }
 }
-set other_ends {}
-foreach pin [all_registers -data_pins] {
-    if {![dict exists $end_pins [get_full_name $pin]]} {
-        lappend other_ends $pin
-    }
-}
-foreach inst [$block getInsts] {
-    set gate [string match "ICG*" [[$inst getMaster] getName]]
-    if {![$inst isBlock] && !$gate} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string tolower $name] eq "clk"
-            || ($gate && $name ne "ENA")} {
-            continue
-        }
-        set pin [sta::find_pin "[$inst getName]/$name"]
-        if {![dict exists $end_pins [get_full_name $pin]]} {
-            lappend other_ends $pin
-        }
-    }
-}
-foreach port [all_outputs] {
-    if {![dict exists $end_pins [get_full_name $port]]} {
-        lappend other_ends $port
-    }
-}
+set other_ends [other_endpoints $end_pins]
 
 set_false_path -to $other_ends
 puts "eco_repair: $changed_ends changed endpoints, [expr {[dict size $end_pins] - $changed_ends}] more that miss,\
