@@ -65,11 +65,13 @@ in the following steps.
    register is stitched into the nearest chain of its clock after the
    nearest flop, so the rest of the chain order is kept.
 4. The changed nets (new, with new or lost pins, or on a new or moved
-   cell) get placement estimates one net at a time over the start's
-   extraction, which every other net keeps. OpenSTA's ``read_spef`` drops
-   the estimates of the nets that the file lacks, so run 25's first
-   round, which estimated first and read the start's extraction after,
-   saw no wire on its new nets and the old loads on rewired ones. Setup
+   cell) get placement estimates, and every other net keeps the start's
+   extraction: each corner reads one SPEF file that
+   ``flow/spef_merge.py`` writes from the extraction and the estimates
+   (``flow/parasitics.tcl``). OpenSTA's ``read_spef`` drops the estimates
+   of the nets that the file lacks, so run 25's first round, which
+   estimated first and read the start's extraction after, saw no wire on
+   its new nets and the old loads on rewired ones. Setup
    and hold are then repaired at SS and FF in both modes on the changed
    endpoints only. New cells, the cells at changed endpoints and the nets
    that are new or have new pins may change, and nothing else. The hold
