@@ -31,6 +31,7 @@ set eco_label  eco
 
 # Procedures that both rounds share
 source flow/eco_common.tcl
+eco_wire_rc
 
 if {![grt::have_routes]} {
     error "eco: the database holds no global route"

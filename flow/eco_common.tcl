@@ -127,6 +127,32 @@ proc changed_nets {changed} {
     return $dirty
 }
 
+# The placement estimates of changed nets take the kit's signal wire RC
+# (the platform's setRC.tcl) times ::eco_wire_scale, since the ECO's nets
+# came out longer than their estimates: in run 29, the 2,041 nets that
+# the first round had estimated read 1.32 times their estimated wire
+# capacitance in total once routed (median 1.24, a tenth of them above
+# 1.59), and its worst end read -185.1 ps at SS on the extraction, where
+# the same path read +43.9 ps on the estimates. On run 26's final
+# database, the extraction of all nets was 1.10 times their placement
+# estimates. Why the ECO's nets come out longer was not measured; the
+# wires of the signed-off database that they route around are a likely
+# cause.
+set ::eco_wire_scale 1.3
+proc eco_wire_rc {} {
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> r c]} {
+        error "$::eco_label: no signal wire RC in the platform's setRC.tcl"
+    }
+    set r [expr {$r * $::eco_wire_scale}]
+    set c [expr {$c * $::eco_wire_scale}]
+    set_wire_rc -signal -resistance $r -capacitance $c
+    puts [format "%s: signal wire estimates at %.4g ohm/um and %.4g fF/um (%.2f times the kit's)" \
+        $::eco_label $r $c $::eco_wire_scale]
+}
+
 # Placement estimates for the nets that the round has changed (new,
 # rewired, or on a new or moved cell), over the extraction BASE, which
 # every other net keeps (flow/parasitics.tcl). A changed net that kept
@@ -249,16 +275,22 @@ proc end_slacks {} {
     return [list $setup $hold]
 }
 
-# The setup repair neither removes nor inserts buffers, and sizes, swaps
-# pins, clones and splits loads only; the design repair buffers long
-# wires. In trials of the first round on a global route of run 26's
-# clock tree database, the setup repair's buffer removal stopped on
-# GRT-0703 (no segment connects to the pin position) once the hold
+# The setup repair of the first round neither removes nor inserts
+# buffers, and sizes, clones and splits loads only; the design repair
+# buffers long wires. In trials of the first round on a global route of
+# run 26's clock tree database, the setup repair's buffer removal stopped
+# on GRT-0703 (no segment connects to the pin position) once the hold
 # repair's delay buffers stood in front of the changed ends, and its
 # buffering strung 60 BUFx3 in series at one start register's output,
 # which left SS setup at -222.2 ps after three passes; without either,
 # and with the start cells on rewired nets free, the first pass ended at
-# -6.7 ps.
+# -6.7 ps. A round sets ::eco_setup_skips before its passes; the second
+# round lets the setup repair buffer (flow/eco_repair.tcl).
+#
+# The pin swap is left out too: it disconnects an input pin of a cell
+# that may change from a net that may not, and the database refuses that
+# (run 29's second round stopped on ODB-0372 at _51236_/B, whose net
+# net9979 was held).
 #
 # Repair, legalisation and new estimates, until the endpoints meet
 # their margins on the legalised places or the passes run out. The
@@ -266,19 +298,20 @@ proc end_slacks {} {
 # left it, and the repair's own estimates do not see that (run 25's
 # second round read +10.2 ps at its worst endpoint, and the routed
 # database -111.6 ps).
+set ::eco_setup_skips {-skip_buffer_removal -skip_buffering -skip_pin_swap}
 proc repair_passes {base passes} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         if {[catch {repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
             puts "$::eco_label: design repair stopped: $message"
         }
-        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup {*}$::eco_setup_skips -setup_margin $::env(SETUP_MARGIN)
         repair_hold
         report_corners "pass$pass func"
         read_shift_sdc
         repair_hold
         report_corners "pass$pass shift"
         read_sdc $::env(FUNC_SDC)
-        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup {*}$::eco_setup_skips -setup_margin $::env(SETUP_MARGIN)
         report_corners "pass$pass setup"
 
         release_held

@@ -35,6 +35,7 @@ set eco_label  eco_repair
 
 # Procedures that both rounds share
 source flow/eco_common.tcl
+eco_wire_rc
 
 # new_cells, changed_nets, eco_ends and eco_end_ports
 source $::env(CHANGED_TCL)
@@ -112,6 +113,25 @@ foreach name $changed_nets {
     dict set free_nets $name 1
 }
 
+# The nets at the other missing endpoints' pins may change too, so that
+# the hold repair can put delay buffers in front of those pins: held,
+# they stopped it with RSZ-3017 (run 29's second round, in a trial up to
+# its detailed route: -13.9 ps at FF stayed at u_build.u_packer.
+# conditionals[2]_reg/D, an unchanged register whose clock leaf the
+# first round's route had made 25 ps later).
+set end_nets 0
+foreach {name pin} $extra_ends {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![dict exists $free_nets [$net getName]]} {
+        dict set free_nets [$net getName] 1
+        incr end_nets
+    }
+}
+puts "eco_repair: $end_nets nets at other missing endpoints may change"
+
 # The start cells on a rewired net may change as well: the repair buffers
 # in front of their pins and sizes them (run 25: repair_design stopped on
 # RSZ-3006 in front of a held load of a new net). A start cell that its
@@ -166,6 +186,11 @@ report_corners "changed func"
 # Repair
 # ==================================================================
 
+# This round's setup repair may buffer: sizing alone left -17.1 ps at
+# SS on u_index.read_replace_reg/D, an unchanged endpoint behind a
+# buffer with 50 loads (run 29's second round, in a trial up to its
+# detailed route)
+set ::eco_setup_skips {-skip_buffer_removal -skip_pin_swap}
 hold_unchanged
 repair_passes $::env(ROUTED_SPEF) $::env(ECO_REPAIR_PASSES)
 
