@@ -71,7 +71,10 @@ in the following steps.
    (``flow/parasitics.tcl``). OpenSTA's ``read_spef`` drops the estimates
    of the nets that the file lacks, so run 25's first round, which
    estimated first and read the start's extraction after, saw no wire on
-   its new nets and the old loads on rewired ones. Setup
+   its new nets and the old loads on rewired ones. The estimates take
+   1.3 times the kit's signal wire resistance and capacitance, since the
+   nets that run 29's first round had estimated came out 1.32 times their
+   estimated capacitance in total once routed (``runs/eco_run29.rst``). Setup
    and hold are then repaired at SS and FF in both modes on the changed
    endpoints only. New cells, the cells at changed endpoints and the nets
    that are new or have new pins may change, and nothing else. The hold
@@ -100,10 +103,13 @@ in the following steps.
    over its slew limit, it keeps the first round's database and routes
    nothing. Otherwise it repairs the changed endpoints and every endpoint
    that misses, in the same passes as the first round. The first round's
-   new cells and rewired nets, the start cells on rewired signal nets and
-   the end cells may change; a start cell that a new size moves is listed
-   in ``eco.rpt``. Its changed nets are routed again as in the first
-   round.
+   new cells and rewired nets, the start cells on rewired signal nets, the
+   end cells and the nets at the pins of the other missing endpoints may
+   change; a start cell that a new size moves is listed in ``eco.rpt``.
+   Its setup repair may buffer, which the first round's may not. Its
+   changed nets are routed again as in the first round. Neither round's
+   setup repair swaps pins: it moved an input of a cell that may change
+   off a net that may not, and the database refused it (run 29).
 8. Fill, views, parasitics and GDS are written by the frozen flow's final
    scripts.
 
