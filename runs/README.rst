@@ -42,6 +42,8 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 25   F, 55,518 cells  308.34 x 154.17  signoff    -111.6    -565.0     -5.7       0         0    not read      `eco_run25.rst`_
 26   E, 55,116 cells  308.34 x 154.17  signoff    +10.2     0.0        +9.5       0         0    26,787 (59%)  `run26.rst`_
 27   F, 55,518 cells  308.34 x 154.17  ECO stop   +0.0      0.0        +12.2                     not read      `eco_run27.rst`_
+28   E, 55,116 cells  308.34 x 154.17  final      +10.2     0.0        +9.5       0         0    not read      `run28.rst`_
+28e  F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -187.2    -1,346.8   -16.6                0    not read      `run28.rst`_
 29   F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -185.1    -1,481.5   -13.9                0    not read      `eco_run29.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
@@ -117,6 +119,12 @@ stage on run 26's final database; its first round stopped in its detailed
 route on DRT-1231, so its row gives the round's own figures on legal places
 with estimates for the changed nets, before routing (``runs/eco_run27.rst``).
 
+Run 28 is the release run, one ``make signoff`` from an empty build folder
+(``runs/run28.rst``). Its ``otc`` row gives the final stage's figures (the
+final database is byte for byte run 26's); its row 28e gives the ECO's
+first round as the second round timed it on the extraction. Its second
+round, views and sign-off runs had not ended when it was recorded.
+
 Run 29 routed that first round on run 26's database, beside run 28, and its
 row gives the second round's figures on the extraction of that route, before
 the second round stopped on ODB-0372 (``runs/eco_run29.rst``): setup at SS
@@ -124,6 +132,7 @@ and hold at FF in the functional mode. Its trials up to the detailed route
 led to the ECO changes of commit ab17367.
 
 .. _run26.rst: run26.rst
+.. _run28.rst: run28.rst
 .. _eco_run29.rst: eco_run29.rst
 .. _eco_run27.rst: eco_run27.rst
 .. _clock_leaves.rst: clock_leaves.rst
