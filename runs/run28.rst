@@ -88,7 +88,40 @@ that it changed:
    eco_repair: pass 1 on legal places: changed ends setup 11.4 ps, hold 11.8 ps, shift hold 11.8 ps
    eco_repair: 139 cells new or moved, 211 nets changed, 1345 nets to route again with their neighbours', 1215 wires removed
 
-Its detailed route started at about 11:40. When this record was written,
-that route had not ended, so the ECO's final database, its views, both
-sign-off runs of ``make signoff`` and the own checks on both designs had
-not run in this run. Release 1.0 is therefore not made by run 28.
+Its detailed route started at about 11:40, and the make ended at 12:58
+(7 h 7 min after the start) with exit status 2, because ``eco-signoff``
+failed. This section was first written before the run ended, and was
+corrected from the run's output afterwards.
+
+5. Sign-off and own checks
+--------------------------
+
+``signoff run signoff/otc.toml`` inside this make: SIGNOFF PASS, 29 passed.
+The own checks on ``otc`` ran beside it; their log lines were not read
+for this record.
+
+``signoff run signoff/otc_eco.toml`` inside this make: SIGNOFF FAIL, 26
+passed. Its lines, shortened:
+
+.. code-block:: text
+
+   fail pending/setup/func/SS: nothing fails under the pending row otc_eco:slack:setup/func/SS: remove the row
+   fail hold/func/FF: -0.000824 ns, u_build.u_packer.low_valid_reg/QN to index_write_entry[45]_reg/D; 2 of 24649 endpoints miss
+   fail pending/slew/func/TT: nothing fails under the pending row otc_eco:clocks:slew/func/TT: remove the row
+   fail slew/func/SS: 1 pins over; worst place9035/A 0.3245 ns (at most 0.32)
+   fail setup_slack_ns: 0.001689, recorded as -0.1116 (within 0.0222)
+
+So the ECO's setup at SS (+1.7 ps) and its clock pin slew now meet their
+limits; hold at FF misses by 0.8 ps at two endpoints and one data pin is
+4.5 ps over the SS slew limit. The pending rows of setup and clock slew
+were removed and the others given these figures. The recorded setup figure
+of ``otc_eco`` (run 25's) was not recorded again, so the record check
+still fails until a ``signoff run signoff/otc_eco.toml --record``.
+
+Own checks on the ECO's database in this make: floorplan, reset (6,120
+samples), scan (16 chains, 11,431 flops), SLVT (3.1%), clocks and idle
+power (12.6%, limit 15%) passed. ``make eco-signoff`` rewrote the frozen
+exceptions of ``signoff/otc_eco.toml`` from this run's report, and that
+file is committed as the run wrote it.
+
+Release 1.0 is not made: ``otc_eco`` is not signed off.

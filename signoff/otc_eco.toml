@@ -600,8 +600,18 @@ except = [
     "place8952",
     "wire15645",
     "wire15646",
+    "_51232_",
     "_51236_",
-    "_62158_",
+    "_68849_",
+    "_68922_",
+    "_68962_",
+    "_69037_",
+    "_69074_",
+    "_69114_",
+    "_69276_",
+    "_69930_",
+    "place10887",
+    "place10888",
 ]
 reason = "the change removes the cells that it leaves without loads (the tie cells on bits 58:57 of the record SRAMs' write data, which the end type now drives, and the old logic of the changed registers); the legaliser moved two start cells by one site beside resized ones"
 
