@@ -110,7 +110,27 @@ in the following steps.
    changed nets are routed again as in the first round. Neither round's
    setup repair swaps pins: it moved an input of a cell that may change
    off a net that may not, and the database refused it (run 29).
-8. Fill, views, parasitics and GDS are written by the frozen flow's final
+8. The second round ends with a mend by Vt flavour (``mend_routed`` in
+   ``flow/eco_common.tcl``). A session of its own extracts the routed
+   database as the final stage does and, in both modes, changes the
+   flavour of single cells, since the three flavours of a cell share one
+   layout and the change keeps every place and wire. A pin over its slew
+   limit at SS gets a faster driver, to 5 ps under the limit. An endpoint
+   under 1 ps of hold slack at FF gets, in this order, a slower cell on
+   its worst path, another flavour of its capture register, or a slower
+   buffer on the launch register's clock pin. A change stands only if
+   setup WNS at SS stays at 1 ps or above (or where it was, if lower), no
+   endpoint comes under the hold margin that was not, the sum of the
+   shortfalls under it does not grow, and no other pin gets slower over
+   its slew limit. The round's session, whose database still holds the
+   router's patches, makes the changes and writes its database again.
+   ``eco.rpt`` lists them. Setup misses are reported, not mended. Run 28
+   left hold at -0.8 ps at FF and one pin at 324.5 ps at SS. The mend of
+   run 31 on that round's database changed two cells: ``place9036`` from
+   LVT to SLVT (slew 297.2 ps), and ``clkbuf_split_433``, the clock buffer
+   of ``u_build.u_packer.low_valid_reg`` and five other registers, from
+   SLVT to LVT (hold +1.34 ps at ``index_write_entry[45]_reg/D``).
+9. Fill, views, parasitics and GDS are written by the frozen flow's final
    scripts.
 
 3. Sign-off

@@ -556,3 +556,418 @@ proc route_changed {} {
         error "$::eco_label: $unrouted signal nets have no wire"
     }
 }
+
+# ==================================================================
+# Mend of the routed second round by Vt flavour
+# ==================================================================
+
+# The second round repairs on estimates of the nets that it changes, and
+# its routed database can still miss by a little (run 28: hold -0.8 ps at
+# FF at index_write_entry[45]_reg/D, whose clock leaf arrives 78.8 ps
+# after its parent, and one pin at 324.5 ps against the slew limit of
+# 320 ps at SS). The three flavours of a cell share one layout, so a
+# change of flavour needs no placement and no route. A session of its own
+# (mend_choose) extracts the routed database as the final stage does and
+# picks the changes; the round's session, whose database still holds the
+# router's patches, makes them (mend_routed). Setup misses are reported,
+# not mended.
+set ::eco_mend_hold_margin 1.0
+set ::eco_mend_slew_margin 5.0
+set ::eco_mend_setup_floor 1.0
+set ::eco_mend_steps       4
+set ::eco_flavours         {R L SL}
+
+proc flavour_of {name} {
+    if {[regexp {_(R|L|SL)$} $name -> flavour]} {
+        return $flavour
+    }
+    return ""
+}
+
+# Shapes of a master on its routing and cut layers, pins and obstructions
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set layer [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+                lappend shapes [list [$mterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+            continue
+        }
+        set layer [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+        lappend shapes [list OBS $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $shapes]
+}
+
+# The flavours of an instance's master, slowest first, that share its
+# layout and have a Liberty cell; a flavour that the flow does not use
+# stays out unless the master itself is one of the same kind (the scan
+# flops and clock gates, which no repair may add, keep their flavours)
+proc layout_flavours {inst} {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock] || [flavour_of $name] eq ""} {
+        return {}
+    }
+    set found {}
+    foreach flavour $::eco_flavours {
+        regsub {_(R|L|SL)$} $name "_$flavour" candidate
+        set other [[ord::get_db] findMaster $candidate]
+        if {$other eq "NULL" || [get_lib_cells -quiet */$candidate] eq ""} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate] && ![string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]
+            || [master_shapes $other] ne [master_shapes $master]} {
+            continue
+        }
+        lappend found $candidate
+    }
+    return $found
+}
+
+# The flavours before (slower) or after (faster) the instance's own
+proc other_flavours {inst direction} {
+    set own  [flavour_of [[$inst getMaster] getName]]
+    set list [layout_flavours $inst]
+    set at   [lsearch -exact $::eco_flavours $own]
+    set found {}
+    foreach candidate $list {
+        set index [lsearch -exact $::eco_flavours [flavour_of $candidate]]
+        if {($direction eq "slower" && $index < $at) || ($direction eq "faster" && $index > $at)
+            || ($direction eq "any" && $index != $at)} {
+            lappend found $candidate
+        }
+    }
+    if {$direction eq "slower"} {
+        set found [lreverse $found]
+    }
+    return $found
+}
+
+proc set_master {inst master} {
+    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
+# Pins over their slew limit: name, limit and slew in ps
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators -max_count 100000}
+    set found {}
+    foreach {line name limit slew} [regexp -all -inline -line \
+                                        {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+        dict set found $name [list $limit $slew]
+    }
+    return $found
+}
+
+# The larger of a pin's rising and falling slew, in ps
+proc pin_slew {pin} {
+    tee -quiet -variable text [list report_slews $pin]
+    set values [regexp -all -inline {[-\d.]+:([-\d.]+)} $text]
+    if {[llength $values] == 0} {
+        error "$::eco_label: no slew read for [get_full_name $pin]: $text"
+    }
+    set worst 0.0
+    foreach {pair value} $values {
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+
+# Setup WNS at SS, the endpoints under the hold margin with their slack
+# and the pins over their slew limit, in ps
+proc mend_state {} {
+    set hold {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::eco_mend_hold_margin] {
+        dict set hold [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return [dict create \
+        setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+        hold  $hold \
+        slew  [slew_violators]]
+}
+
+# Hold deficit: the sum over the endpoints under the hold margin of their
+# distance to it, in ps
+proc hold_deficit {hold} {
+    set sum 0.0
+    dict for {name slack} $hold {
+        set sum [expr {$sum + $::eco_mend_hold_margin - $slack}]
+    }
+    return $sum
+}
+
+# A change stands if setup WNS at SS stays at the floor or above (or
+# where it was, if lower), no endpoint comes under the hold margin that
+# was not, the hold deficit does not grow, and no pin but the target
+# comes over its slew limit or gets slower there
+proc mend_accepts {before after target} {
+    set floor [expr {min([dict get $before setup], $::eco_mend_setup_floor)}]
+    if {[dict get $after setup] < $floor - 0.005} {
+        return 0
+    }
+    set was_hold [dict get $before hold]
+    foreach name [dict keys [dict get $after hold]] {
+        if {![dict exists $was_hold $name]} {
+            return 0
+        }
+    }
+    if {[hold_deficit [dict get $after hold]] > [hold_deficit $was_hold] + 0.005} {
+        return 0
+    }
+    set was_slew [dict get $before slew]
+    dict for {name values} [dict get $after slew] {
+        if {$name eq $target} {
+            continue
+        }
+        if {![dict exists $was_slew $name] || [lindex $values 1] > [lindex [dict get $was_slew $name] 1] + 0.005} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Tries each candidate change (instance, master) and keeps the one that
+# serves best: the first of the list whose figure meets the goal, else
+# the one that improves the figure most. The figure is a command that
+# returns it, larger is better. Returns the change made, or empty.
+proc mend_pick {target candidates figure goal} {
+    set before [mend_state]
+    set start  [uplevel #0 $figure]
+    set best   ""
+    set best_value $start
+    foreach candidate $candidates {
+        lassign $candidate inst master
+        set old [[$inst getMaster] getName]
+        set_master $inst $master
+        set value [uplevel #0 $figure]
+        set fits  [mend_accepts $before [mend_state] $target]
+        set_master $inst $old
+        puts [format "%s: %-48s %-28s -> %-28s %8.2f -> %8.2f%s" $::eco_label $target [$inst getName] $master \
+                  $start $value [expr {$fits ? "" : "  (refused: breaks another check)"}]]
+        if {!$fits || $value <= $start + 0.05} {
+            continue
+        }
+        if {$value >= $goal} {
+            set best $candidate
+            set best_value $value
+            break
+        }
+        if {$value > $best_value} {
+            set best $candidate
+            set best_value $value
+        }
+    }
+    if {$best ne ""} {
+        lassign $best inst master
+        dict set ::mend_swaps [$inst getName] $master
+        set_master $inst $master
+    }
+    return $best
+}
+
+proc db_inst {pin} {
+    return [[sta::sta_to_db_pin $pin] getInst]
+}
+
+# A pin over its slew limit: its net's driver, faster
+proc mend_slew {name limit} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "$::eco_label: no pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+        puts "$::eco_label: slew at $name: no single cell driver, left"
+        return
+    }
+    set inst [db_inst $driver]
+    set goal [expr {$limit - $::eco_mend_slew_margin}]
+    for {set step 0} {$step < $::eco_mend_steps} {incr step} {
+        if {[pin_slew $pin] <= $goal} {
+            break
+        }
+        set candidates {}
+        foreach master [other_flavours $inst faster] {
+            lappend candidates [list $inst $master]
+        }
+        if {[mend_pick $name $candidates "expr {-\[pin_slew \[sta::find_pin {$name}\]\]}" [expr {-$goal}]] eq ""} {
+            break
+        }
+    }
+    puts [format "%s: slew at %s %.1f ps, limit %.1f ps" $::eco_label $name [pin_slew $pin] $limit]
+}
+
+# An endpoint under the hold margin: cells of its worst path slower, the
+# capture cell of another flavour, and last the buffer that drives the
+# launch register's clock pin slower
+proc hold_candidates {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    set capture [expr {[$pin is_top_level_port] ? "" : [db_inst $pin]}]
+    set cells {}
+    foreach point [get_property $path points] {
+        set at [get_property $point pin]
+        if {[$at is_top_level_port]} {
+            continue
+        }
+        set inst [db_inst $at]
+        if {$inst ne $capture} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    set candidates {}
+    dict for {name inst} $cells {
+        foreach master [other_flavours $inst slower] {
+            lappend candidates [list $inst $master]
+        }
+    }
+    if {$capture ne ""} {
+        foreach master [other_flavours $capture any] {
+            lappend candidates [list $capture $master]
+        }
+    }
+    # The path starts at the launch register's output; the kit's
+    # registers take their clock at CLK
+    set start [get_property $path startpoint]
+    set clock ""
+    if {![$start is_top_level_port]} {
+        set clock [sta::find_pin "[get_full_name [get_cells -of_objects $start]]/CLK"]
+    }
+    if {$clock ne "" && $clock ne "NULL"} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction==output"]
+        if {[llength $driver] == 1 && ![$driver is_top_level_port]} {
+            set inst [db_inst $driver]
+            foreach master [other_flavours $inst slower] {
+                lappend candidates [list $inst $master]
+            }
+        }
+    }
+    return $candidates
+}
+
+proc mend_hold {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        set pin [get_ports $name]
+    }
+    for {set step 0} {$step < $::eco_mend_steps} {incr step} {
+        if {[get_property $pin slack_min] >= $::eco_mend_hold_margin} {
+            break
+        }
+        set figure "get_property \[sta::find_pin {$name}\] slack_min"
+        if {[$pin is_top_level_port]} {
+            set figure "get_property \[get_ports {$name}\] slack_min"
+        }
+        if {[mend_pick $name [hold_candidates $pin] $figure $::eco_mend_hold_margin] eq ""} {
+            break
+        }
+    }
+    puts [format "%s: hold at %s %.2f ps" $::eco_label $name [get_property $pin slack_min]]
+}
+
+proc mend_mode {mode} {
+    dict for {name values} [slew_violators] {
+        mend_slew $name [lindex $values 0]
+    }
+    foreach name [dict keys [dict get [mend_state] hold]] {
+        mend_hold $name
+    }
+    set state [mend_state]
+    puts [format "%s: %s mended: setup WNS %.2f ps at SS, %d endpoints under the hold margin, %d pins over the slew limit" \
+              $::eco_label $mode [dict get $state setup] [dict size [dict get $state hold]] [dict size [dict get $state slew]]]
+}
+
+# The session of its own: MEND_ODB is the routed database, MEND_SWAPS
+# the file of changes that it writes (instance and master on each line)
+proc mend_choose {} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+    read_db $::env(MEND_ODB)
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+
+    # As the final stage: one set of extraction rules, read for each corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::report_dir/mend.spef
+    read_spef -corner slow $::report_dir/mend.spef
+    read_spef -corner fast $::report_dir/mend.spef
+    read_sdc $::env(FUNC_SDC)
+
+    set ::mend_swaps {}
+    report_corners "routed func"
+    mend_mode func
+    read_shift_sdc
+    report_corners "routed shift"
+    mend_mode shift
+    report_corners "mended shift"
+    read_sdc $::env(FUNC_SDC)
+    report_corners "mended func"
+
+    set channel [open $::env(MEND_SWAPS) w]
+    dict for {name master} $::mend_swaps {
+        puts $channel [list $name $master]
+    }
+    close $channel
+    puts "$::eco_label: [dict size $::mend_swaps] cells to another flavour"
+}
+
+# In the round's session, after its route: the changes that mend_choose
+# picks, made on the database in memory, which is written again
+proc mend_routed {} {
+    set script $::report_dir/mend.tcl
+    set channel [open $script w]
+    puts $channel "set ::eco_label eco_mend"
+    puts $channel [list set ::report_dir $::report_dir]
+    puts $channel "source flow/eco_common.tcl"
+    puts $channel "mend_choose"
+    close $channel
+    set ::env(MEND_ODB)   $::env(OUTPUT_ODB)
+    set ::env(MEND_SWAPS) $::report_dir/mend.swaps
+    file delete $::env(MEND_SWAPS)
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $script >@ stdout 2>@ stderr
+    if {![file exists $::env(MEND_SWAPS)]} {
+        error "$::eco_label: the mend wrote no $::env(MEND_SWAPS)"
+    }
+    set channel [open $::env(MEND_SWAPS)]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set block [ord::get_db_block]
+    set count 0
+    foreach line $lines {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name master
+        set inst  [$block findInst $name]
+        set other [[ord::get_db] findMaster $master]
+        if {$inst eq "NULL" || $other eq "NULL"} {
+            error "$::eco_label: the mend names $name or $master, which the database lacks"
+        }
+        puts "$::eco_label: mend: $name [[$inst getMaster] getName] -> $master"
+        $inst swapMaster $other
+        incr count
+    }
+    puts "$::eco_label: mend: $count cells to another flavour"
+    write_db $::env(OUTPUT_ODB)
+}

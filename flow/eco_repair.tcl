@@ -83,6 +83,7 @@ if {[dict size $extra_ends] == 0 && $slew_misses == 0} {
     puts "eco_repair: nothing misses, the first round's database is kept"
     close [open $report_dir/rerouted.txt w]
     write_db $::env(OUTPUT_ODB)
+    mend_routed
     exit
 }
 
@@ -200,7 +201,12 @@ foreach {name pin} $end_pins {
 }
 
 # ==================================================================
-# Route of the changed nets
+# Route of the changed nets, and the mend by Vt flavour
 # ==================================================================
 
 route_changed
+
+# The routed database, extracted in a session of its own, can still miss
+# by a little: cells of its short paths and pins change flavour, which
+# keeps every place and wire (mend_routed, flow/eco_common.tcl)
+mend_routed

@@ -138,6 +138,9 @@ for found in pattern.findall(stage):
 out("  second round, on the routed extraction:")
 for found in pattern.findall(second.replace("eco_repair: ", "eco: ")):
     out(f"  {found[0]:18s} {found[1]:6s} {found[2]:>10s} {found[3]:>11s} {found[4]:>9s} {found[5]:>10s}")
+out("  mend by Vt flavour, on the second round's routed database extracted:")
+for found in pattern.findall(second.replace("eco_mend: ", "eco: ")):
+    out(f"  {found[0]:18s} {found[1]:6s} {found[2]:>10s} {found[3]:>11s} {found[4]:>9s} {found[5]:>10s}")
 final_pattern = re.compile(r"final: (slow|fast) setup WNS\s+(\S+) ps\s+TNS\s+(\S+) ps\s+"
                            r"hold WNS\s+(\S+) ps\s+TNS\s+(\S+) ps")
 for found in final_pattern.findall(final_log):
@@ -173,6 +176,17 @@ out("")
 out("Cells removed")
 for name in removed:
     out(f"  {name:60s} {start[name][0]:28s} {reasons.get(name, 'not removed by the edits')}")
+out("")
+
+# The mend of the second round (flow/eco_common.tcl, mend_routed)
+# changes the flavour of a few cells, which keeps their layout
+out("Cells of another Vt flavour by the mend of the second round")
+mended = read(os.path.join(REPAIR_DIR, "mend.swaps")).split("\n")
+for line in mended:
+    if line.strip():
+        out(f"  {line}")
+if not any(line.strip() for line in mended):
+    out("  none")
 out("")
 
 out("Cells resized")
