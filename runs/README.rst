@@ -45,6 +45,8 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 28   E, 55,116 cells  308.34 x 154.17  final      +10.2     0.0        +9.5       0         0    not read      `run28.rst`_
 28e  F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -187.2    -1,346.8   -16.6                0    not read      `run28.rst`_
 29   F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -185.1    -1,481.5   -13.9                0    not read      `eco_run29.rst`_
+28f  F, 55,518 cells  308.34 x 154.17  signoff    +1.7      0.0        -0.8                 0    26,888 (59%)  `run28.rst`_
+31   F, 55,518 cells  308.34 x 154.17  signoff    +1.7      0.0        +1.3                 0    26,888 (59%)  `eco_run31.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -122,8 +124,9 @@ with estimates for the changed nets, before routing (``runs/eco_run27.rst``).
 Run 28 is the release run, one ``make signoff`` from an empty build folder
 (``runs/run28.rst``). Its ``otc`` row gives the final stage's figures (the
 final database is byte for byte run 26's); its row 28e gives the ECO's
-first round as the second round timed it on the extraction. Its second
-round, views and sign-off runs had not ended when it was recorded.
+first round as the second round timed it on the extraction, and its row
+28f gives sign-off's figures of ``otc_eco`` after the second round (SIGNOFF
+FAIL on hold at FF and one pin over the SS slew limit).
 
 Run 29 routed that first round on run 26's database, beside run 28, and its
 row gives the second round's figures on the extraction of that route, before
@@ -131,7 +134,13 @@ the second round stopped on ODB-0372 (``runs/eco_run29.rst``): setup at SS
 and hold at FF in the functional mode. Its trials up to the detailed route
 led to the ECO changes of commit ab17367.
 
+Run 31 is the mend by Vt flavour of commit 6f364bb, made on run 28's
+second-round database in run 28's build folder, followed by the ECO's
+final stage, own checks and sign-off (``runs/eco_run31.rst``). Its row
+gives sign-off's figures: setup at SS, hold at FF.
+
 .. _run26.rst: run26.rst
+.. _eco_run31.rst: eco_run31.rst
 .. _run28.rst: run28.rst
 .. _eco_run29.rst: eco_run29.rst
 .. _eco_run27.rst: eco_run27.rst

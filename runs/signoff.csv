@@ -24,10 +24,10 @@ otc_eco,core_area_um2,45557.4
 otc_eco,die_area_um2,47536.8
 otc_eco,excepted_endpoints,32
 otc_eco,exceptions,4
-otc_eco,hold_slack_ns,-0.005708
+otc_eco,hold_slack_ns,0.001336
 otc_eco,period_ns,1.111
 otc_eco,power_mw,48.8455
-otc_eco,setup_slack_ns,-0.111601
+otc_eco,setup_slack_ns,0.001689
 otc_eco,synth_cells,55500
 otc_eco,timed_endpoints,50070
 otc_eco,wire_length_um,691700
