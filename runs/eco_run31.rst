@@ -168,6 +168,24 @@ settings, in run 28's clone, 1,659 s, beside run 30's detailed route):
    SIGNOFF PASS otc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 So ``otc_eco`` on run 28's database with the mend is signed off. The own
-checks of section 4 ran on this same final database. Its hand-off views
-are built by the release run's ``make signoff`` (run 30), not by this
-run.
+checks of section 4 ran on this same final database.
+
+7. Hand-off views
+-----------------
+
+``make eco-views NUM_THREADS=8`` then wrote the views of this database in
+the same clone (commit ab17367, whose view scripts are unchanged since), and
+read each back:
+
+.. code-block:: text
+
+   readback: macro otc, class BLOCK, 308.340 x 154.170 um
+   readback: 985 signal pins, by edge: west 457 north 379 south 149 east 0
+   readback: SS view, 987 pins, 0 LEF pins missing, 0 pins not in the LEF
+   readback: TT view, 987 pins, 0 LEF pins missing, 0 pins not in the LEF
+   readback: FF view, 987 pins, 0 LEF pins missing, 0 pins not in the LEF
+   readback: otc linked, 587094 instances, 985 ports
+   readback: netlist, parasitics and func constraints read
+   readback: netlist, parasitics and shift constraints read
+   readback: 1 top cells otc, 149 cells, dbu 0.00025 um
+   readback: 1396696 instances in otc, GDS read
