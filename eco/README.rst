@@ -85,7 +85,15 @@ in the following steps.
    them. The repaired cells are legalized, their nets estimated again, and
    the changed endpoints timed on those legal places; the repair runs
    again while any of them misses, three passes at most
-   (``ECO_REPAIR_PASSES``).
+   (``ECO_REPAIR_PASSES``). Each pass first runs ``repair_design`` for
+   slew and capacitance. In run 28's first round it stopped at once
+   (ODB-1211, then RSZ-3006): it would buffer in front of the loads of
+   the new net ``eco_1415_Y``, and one of them, ``_70101_/B``, is a pin
+   of a start cell that may not change. The round goes on without it, so
+   the first round repairs no slew or capacitance. In run 28, the second
+   round then found 91 pins over the slew limit on the first round's
+   routed database, and its repair left one of them, which the mend of
+   run 31 mended (``runs/eco_run31.rst``).
 5. The changed nets and those of the cells next to new ones are routed
    again. A detailed route that stops on a pin without access point
    (DRT-1231) is run a second time with those pins' nets as well; make
