@@ -198,7 +198,9 @@ clock-to-output arc from ``core_clk`` to ``fetch_rsp_valid`` (rising) is
 813.1, 608.4 and 497.3 ps at SS, TT and FF, and the one from ``axi_clk`` to
 ``s_axi_rvalid`` 665.7, 467.7 and 356.7 ps, as the readback log lists them
 (run 24's views, commit b7538cc: 814.0, 608.9 and 497.6 ps, and 664.7, 467.1
-and 356.3 ps).
+and 356.3 ps). In the views of the signed-off ``otc_eco`` database (run 31,
+``make eco-views``), the same arcs are 814.2, 609.1 and 497.8 ps, and 665.0,
+467.3 and 356.4 ps.
 
 The timing models describe the functional mode only, so scan shift must be
 timed from the netlist, parasitics and shift constraints. Inputs that reach no
