@@ -28,8 +28,9 @@ gds   = "$eco_build/final/otc.gds"
 
 # The cells that the change leaves without loads are removed, and each
 # run lists them in eco.rpt in the form that except takes. The except
-# list below is written by scripts/eco_frozen_except.py from eco.rpt of
-# run 25.
+# list below is written by scripts/eco_frozen_except.py from eco.rpt:
+# make eco-signoff writes it from its own run's report before sign-off.
+# The committed list is run 28's, which run 31 wrote again unchanged.
 [frozen]
 start  = "$eco_start"
 keep   = ["pins", "pin_order", "outline", "placement"]
