@@ -46,6 +46,7 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 28e  F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -187.2    -1,346.8   -16.6                0    not read      `run28.rst`_
 29   F, 55,518 cells  308.34 x 154.17  ECO rnd 1  -185.1    -1,481.5   -13.9                0    not read      `eco_run29.rst`_
 28f  F, 55,518 cells  308.34 x 154.17  signoff    +1.7      0.0        -0.8                 0    26,888 (59%)  `run28.rst`_
+30   E, 55,116 cells  308.34 x 154.17  final      +10.2     0.0        +9.5       0         0    not read      `run30.rst`_
 31   F, 55,518 cells  308.34 x 154.17  signoff    +1.7      0.0        +1.3                 0    26,888 (59%)  `eco_run31.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
@@ -134,6 +135,11 @@ the second round stopped on ODB-0372 (``runs/eco_run29.rst``): setup at SS
 and hold at FF in the functional mode. Its trials up to the detailed route
 led to the ECO changes of commit ab17367.
 
+Run 30 is the release run with the mend, one ``make signoff`` from an
+empty build folder (``runs/run30.rst``). Its row gives the final stage's
+figures of ``otc`` (byte for byte runs 26 and 28); its ECO and sign-off
+runs had not ended when it was recorded.
+
 Run 31 is the mend by Vt flavour of commit 6f364bb, made on run 28's
 second-round database in run 28's build folder, followed by the ECO's
 final stage, own checks and sign-off (``runs/eco_run31.rst``). Its row
@@ -141,6 +147,7 @@ gives sign-off's figures: setup at SS, hold at FF.
 
 .. _run26.rst: run26.rst
 .. _eco_run31.rst: eco_run31.rst
+.. _run30.rst: run30.rst
 .. _run28.rst: run28.rst
 .. _eco_run29.rst: eco_run29.rst
 .. _eco_run27.rst: eco_run27.rst
