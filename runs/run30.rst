@@ -43,5 +43,39 @@ figures are theirs: SS setup +10.2 ps, FF hold +9.5 ps.
 3. otc_eco
 ----------
 
-The ECO's tree and synthesis were made by 19:19, and its first round
-started then. This section was written while the first round ran.
+The ECO's tree and synthesis were made by 19:19. The first round
+(``flow/eco.tcl``) ran until 20:35 (4,563 s, 31.8 GB peak). Its lines are
+those of run 28's first round, figure for figure:
+
+.. code-block:: text
+
+   eco: signal wire estimates at 0.04201 ohm/um and 0.2253 fF/um (1.30 times the kit's)
+   eco: changed func     slow setup WNS  -846.6 ps  TNS    -6968.1 ps  hold WNS    10.3 ps
+   eco: design repair stopped: RSZ-3006
+   eco: pass 1 on legal places: changed ends setup 3.7 ps, hold 12.2 ps, shift hold 12.2 ps
+   eco: 1478 cells new or moved, 2029 nets changed, 4062 nets to route again with their neighbours', 2612 wires removed
+   eco: 0 DRC markers
+   eco: 0 unrouted signal nets
+
+The second round (``flow/eco_repair.tcl``) read the same routed figures as
+run 28's and repaired in the same way:
+
+.. code-block:: text
+
+   eco_repair: routed func      slow setup WNS  -187.2 ps  TNS    -1346.8 ps  hold WNS    24.1 ps
+   eco_repair: routed func      fast setup WNS   214.4 ps  TNS        0.0 ps  hold WNS   -16.6 ps  TNS   -176.3 ps
+   eco_repair: pass 1 on legal places: changed ends setup 11.4 ps, hold 11.8 ps, shift hold 11.8 ps
+   eco_repair: 139 cells new or moved, 211 nets changed, 1345 nets to route again with their neighbours', 1215 wires removed
+
+Its detailed route ended with 0 DRC markers, and the mend by Vt flavour
+then ran inside the round for the first time. It made run 31's two changes
+with run 31's figures:
+
+.. code-block:: text
+
+   eco_mend: place9035/A                  place9036          -> BUFx2_ASAP7_75t_SL    -324.48 ->  -297.20
+   eco_mend: index_write_entry[45]_reg/D  clkbuf_split_433   -> BUFx12_ASAP7_75t_L      -0.82 ->     1.34
+   eco_mend: mended func      slow setup WNS     1.7 ps  TNS        0.0 ps  hold WNS    23.8 ps  TNS      0.0 ps
+   eco_mend: mended func      fast setup WNS   214.3 ps  TNS        0.0 ps  hold WNS     1.3 ps  TNS      0.0 ps
+   eco_repair: mend: place9036 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   eco_repair: mend: clkbuf_split_433 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L
