@@ -79,3 +79,28 @@ with run 31's figures:
    eco_mend: mended func      fast setup WNS   214.3 ps  TNS        0.0 ps  hold WNS     1.3 ps  TNS      0.0 ps
    eco_repair: mend: place9036 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
    eco_repair: mend: clkbuf_split_433 BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_L
+
+The second round took 4,281 s (32.1 GB peak) and ended at 21:47.
+
+4. Sign-off and own checks
+--------------------------
+
+``signoff run signoff/otc.toml`` inside this make, at about 22:20:
+
+.. code-block:: text
+
+   SIGNOFF PASS otc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks on ``otc`` beside it, from their logs:
+
+.. code-block:: text
+
+   check_floorplan: PASS
+   check_reset4: PASS netlist build/otc/final/otc.v: every control output known and response data zero, 6120 samples over 408 cycles
+   check_scan: PASS 16 chains, 11419 flops, longest 728, 1520 shift cycles, every bit out with its inversion parity
+   check_vt: PASS SLVT 1948 of 67555 standard cells = 2.9% (limit 32%), 4.3% of their area
+   report_clocks: PASS 2 clocks with a propagated tree, figures above
+   check_idle: PASS idle 1.013 mW / full 8.030 mW = 12.6% (limit 15%), standard cells only, TT, parasitics from build/otc/final/otc.spef, netlist build/otc/final/otc.v
+
+``make eco-signoff`` (sign-off of ``otc_eco`` and its own checks) started
+after it. It had not ended when this section was written.
