@@ -137,8 +137,8 @@ led to the ECO changes of commit ab17367.
 
 Run 30 is the release run with the mend, one ``make signoff`` from an
 empty build folder (``runs/run30.rst``). Its row gives the final stage's
-figures of ``otc`` (byte for byte runs 26 and 28); its ECO and sign-off
-runs had not ended when it was recorded.
+figures of ``otc`` (byte for byte runs 26 and 28). Its ECO and both
+sign-off runs ended with SIGNOFF PASS; it is release 1.0.
 
 Run 31 is the mend by Vt flavour of commit 6f364bb, made on run 28's
 second-round database in run 28's build folder, followed by the ECO's

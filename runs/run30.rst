@@ -104,3 +104,31 @@ The own checks on ``otc`` beside it, from their logs:
 
 ``make eco-signoff`` (sign-off of ``otc_eco`` and its own checks) started
 after it. It had not ended when this section was written.
+
+5. otc_eco sign-off and the end of the run
+------------------------------------------
+
+``make eco-signoff`` inside this make wrote the frozen exceptions from
+this run's ``eco.rpt``, and ``signoff/otc_eco.toml`` came out unchanged.
+Its sign-off gave:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS otc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the own checks on the ECO's database:
+
+.. code-block:: text
+
+   check_floorplan: PASS
+   check_reset4: PASS netlist build/otc_eco/final/otc.v: every control output known and response data zero, 6120 samples over 408 cycles
+   check_scan: PASS 16 chains, 11431 flops, longest 738, 1540 shift cycles, every bit out with its inversion parity
+   check_vt: PASS SLVT 2148 of 68569 standard cells = 3.1% (limit 32%), 4.5% of their area
+   report_clocks: PASS 2 clocks with a propagated tree, figures above
+   check_idle: PASS idle 1.017 mW / full 8.062 mW = 12.6% (limit 15%)
+
+The make ended at about 22:40 with exit status 0, 7 h 36 min after the
+start. Both designs were built from an empty build folder to GDS and views,
+both sign-off runs gave SIGNOFF PASS, and every own check passed with the
+idle figure met. This is release 1.0.
