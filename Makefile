@@ -110,12 +110,16 @@ OWN_CHECKS   := check-floorplan check-reset4 check-scan check-vt check-retiming
 GRADE_CHECKS := check-clocks check-idle
 SIGNOFF_JOBS := 6
 
+# Extra arguments of both sign-off runs, such as --record for a release
+# run, which writes its figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 grade_check_vars = GRADE=$(1) DESIGN_JSON=$(GRADE_DESIGN_$(1)) OWN_DIR=$(OWN_DIR)/grade_$(1)
 
 signoff: $(FINAL_GDS) $(PLACE_ODB) $(VIEWS)
 	mkdir -p $(LOGS)
 	status=0; runs=""; \
-	$(foreach grade,$(GRADES),signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG_$(grade)) \
+	$(foreach grade,$(GRADES),signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(GRADE_CONFIG_$(grade)) \
 	  > $(LOGS)/signoff_$(grade).log 2>&1 & runs="$$runs $$!"; ) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \

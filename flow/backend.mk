@@ -292,6 +292,39 @@ $(RECOVER_ODB): $(RECOVER_DIR)/recover.stamp
 	  $(TIME) $(@D)/recover.time $(OPENROAD) -log $(@D)/recover.log flow/recover.tcl
 
 # ==================================================================
+# Closing mend by Vt flavour on the routed database
+# ==================================================================
+
+# Slew, hold at FF and setup at SS are mended on the recovered database's
+# own extraction by changes of flavour, which keep every place and wire
+# (flow/close.tcl). The stage's inputs stamp it and the later stages
+# only, so that a change here keeps the routes.
+# An endpoint that still misses hold at FF after the mend gets delay
+# buffers in front of it, at most CLOSE_HOLD_STEPS, up to the margin in
+# ps; their nets and their neighbours' are routed again and the result
+# is mended once more.
+CLOSE_HOLD_MARGIN := 5
+CLOSE_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+CLOSE_HOLD_STEPS  := 4
+
+CLOSE_ENV  := CLOSE_HOLD_MARGIN CLOSE_HOLD_BUFFER CLOSE_HOLD_STEPS
+export $(CLOSE_ENV)
+CLOSE_KEYS  = $(RECOVER_KEYS) $(foreach name,$(CLOSE_ENV),"$(name)=$($(name))")
+
+CLOSE_DIR := $(BUILD)/close
+CLOSE_ODB := $(CLOSE_DIR)/$(DESIGN).odb
+
+close: $(CLOSE_ODB)
+
+$(CLOSE_DIR)/close.stamp: $(RECOVER_ODB) FORCE
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/close.tcl flow/eco_common.tcl flow/parasitics.tcl -- $(CLOSE_KEYS)
+
+$(CLOSE_ODB): $(CLOSE_DIR)/close.stamp
+	mkdir -p $(@D)
+	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	  $(TIME) $(@D)/close.time $(OPENROAD) -log $(@D)/close.log flow/close.tcl
+
+# ==================================================================
 # Fill, views and picture
 # ==================================================================
 
@@ -304,12 +337,12 @@ ROUTE_PICTURE := runs/route.png
 
 final: $(FINAL_ODB)
 
-$(FINAL_DIR)/final.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(RECOVER_KEYS)
+$(FINAL_DIR)/final.stamp: $(CLOSE_ODB) FORCE
+	@scripts/stamp.sh $@ $(CLOSE_ODB) $(SDC_FILES) $(RCX_RULES) flow/final.tcl -- $(CLOSE_KEYS)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	INPUT_ODB=$(CLOSE_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
 	  OUTPUT_SPEF=$(FINAL_SPEF) RCX_RULES=$(RCX_RULES) PICTURE=$(ROUTE_PICTURE) REPORT_DIR=$(@D) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(TIME) $(@D)/final.time $(OPENROAD) -gui -log $(@D)/final.log flow/final.tcl

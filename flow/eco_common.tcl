@@ -182,32 +182,38 @@ proc repair_hold {} {
     } message]} {
         puts "$::eco_label: hold repair stopped: $message"
     }
-    set margin $::env(ROUTE_HOLD_MARGIN)
     foreach {name pin} $::end_pins {
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        lassign [$inst getLocation] x y
-        for {set step 0} {$step < $::env(ECO_HOLD_STEPS)} {incr step} {
-            set hold  [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            if {$hold >= $margin || $setup < $::env(SETUP_MARGIN) + $margin - $hold} {
-                break
-            }
-            set index $::hold_buffers
-            if {[catch {
-                insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name ${::eco_label}_hold_$index -net_name ${::eco_label}_hold_net_$index
-            } message]} {
-                puts "$::eco_label: no delay buffer in front of $name: $message"
-                break
-            }
-            incr ::hold_buffers
-        }
+        buffer_in_front $name $pin $::env(ROUTE_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_STEPS)
     }
     puts "$::eco_label: $::hold_buffers delay buffers in front of changed endpoints"
+}
+
+# Delay buffers in front of an endpoint pin, one at a time at the pin's
+# cell, up to steps of them, until its hold slack reaches the margin or
+# its setup slack would come under the setup margin
+proc buffer_in_front {name pin margin buffer steps} {
+    if {[$pin is_top_level_port]} {
+        return
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $margin || $setup < $::env(SETUP_MARGIN) + $margin - $hold} {
+            break
+        }
+        set index $::hold_buffers
+        if {[catch {
+            insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${::eco_label}_hold_$index -net_name ${::eco_label}_hold_net_$index
+        } message]} {
+            puts "$::eco_label: no delay buffer in front of $name: $message"
+            break
+        }
+        incr ::hold_buffers
+    }
 }
 
 # The timing pins of the changed ends (cell and pin name pairs) and of
@@ -797,6 +803,10 @@ proc mend_slew {name limit} {
         return
     }
     set inst [db_inst $driver]
+    if {$::eco_mend_clock_guard && [clocks_port_register $inst]} {
+        puts "$::eco_label: slew at $name: [$inst getName] clocks a port register and keeps its flavour"
+        return
+    }
     set goal [expr {$limit - $::eco_mend_slew_margin}]
     for {set step 0} {$step < $::eco_mend_steps} {incr step} {
         if {[pin_slew $pin] <= $goal} {
@@ -852,12 +862,87 @@ proc hold_candidates {pin} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction==output"]
         if {[llength $driver] == 1 && ![$driver is_top_level_port]} {
             set inst [db_inst $driver]
-            foreach master [other_flavours $inst slower] {
-                lappend candidates [list $inst $master]
+            if {$::eco_mend_clock_guard && [clocks_port_register $inst]} {
+                puts "$::eco_label: [$inst getName] clocks a port register and keeps its flavour"
+            } else {
+                foreach master [other_flavours $inst slower] {
+                    lappend candidates [list $inst $master]
+                }
             }
         }
     }
     return $candidates
+}
+
+# With the guard set (flow/close.tcl), a clock tree cell keeps its
+# flavour where its clock reaches a port register, since sign-off holds
+# those registers to a window round the mean arrival. Port registers
+# are the cells at the end of a path from an input port and at the start
+# of a path to an output port, the clock ports apart.
+set ::eco_mend_clock_guard 0
+proc port_registers {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk axi_clk}} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set found [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set found [get_full_name [$pin instance]] 1
+        }
+    }
+    return $found
+}
+
+proc clocks_port_register {inst} {
+    if {![info exists ::port_register_names]} {
+        set ::port_register_names [port_registers]
+        puts "$::eco_label: [dict size $::port_register_names] port registers"
+    }
+    if {![info exists ::clock_nets]} {
+        set ::clock_nets [clock_net_names]
+    }
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [dict exists $::clock_nets [[$iterm getNet] getName]]} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    set seen {}
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {[dict exists $::port_register_names [$sink getName]]
+                && [string tolower [[$iterm getMTerm] getName]] eq "clk"} {
+                return 1
+            }
+            if {[regexp {^(BUF|INV|ICG|CKINV)} [[$sink getMaster] getName]]} {
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
 }
 
 proc mend_hold {name} {
@@ -880,12 +965,166 @@ proc mend_hold {name} {
     puts [format "%s: hold at %s %.2f ps" $::eco_label $name [get_property $pin slack_min]]
 }
 
+# Setup mend, for the closing stage (flow/close.tcl) only: an ECO round
+# leaves ::eco_mend_setup at 0 and reports its setup misses. An endpoint
+# under the setup margin at SS gets the cells of its worst path, the
+# capture cell and cells that drive a clock net apart, one flavour
+# faster, all in one change; the change stands if mend_accepts takes it
+# (no new hold miss, no larger hold deficit, no new slew miss, setup WNS
+# not lower). A refused change is tried again cell by cell, in the order
+# of their delay on the path, largest first.
+set ::eco_mend_setup        0
+set ::eco_mend_setup_margin 1.0
+set ::eco_mend_setup_steps  3
+
+# Nets of the clock trees, from each clock port through buffers,
+# inverters and gates, by name
+proc clock_net_names {} {
+    set found {}
+    set queue {}
+    foreach port {core_clk axi_clk} {
+        lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]
+                || ![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Cells of the worst setup path to a pin, with their delay on it in ps,
+# largest first: the capture cell and clock tree cells apart
+proc setup_path_cells {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set capture [expr {[$pin is_top_level_port] ? "" : [db_inst $pin]}]
+    set delays {}
+    set last ""
+    foreach point [get_property $path points] {
+        set at      [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![$at is_top_level_port]} {
+            set inst [db_inst $at]
+            set net  [[sta::sta_to_db_pin $at] getNet]
+            set clock_driver [expr {[get_property $at direction] eq "output" && $net ne "NULL"
+                                    && [dict exists $::clock_nets [$net getName]]}]
+            if {$inst ne $capture && !$clock_driver && $last ne ""} {
+                set step [expr {1e12 * ($arrival - $last)}]
+                set key  [$inst getName]
+                if {[dict exists $delays $key]} {
+                    set step [expr {$step + [dict get $delays $key]}]
+                }
+                dict set delays $key $step
+            }
+        }
+        set last $arrival
+    }
+    set cells {}
+    foreach {name delay} [lsort -stride 2 -index 1 -real -decreasing $delays] {
+        lappend cells [[ord::get_db_block] findInst $name]
+    }
+    return $cells
+}
+
+proc next_faster {inst} {
+    return [lindex [other_flavours $inst faster] 0]
+}
+
+proc mend_setup {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        set pin [get_ports $name]
+    }
+    set goal $::eco_mend_setup_margin
+    for {set step 0} {$step < $::eco_mend_setup_steps} {incr step} {
+        set start [get_property $pin slack_max]
+        if {$start >= $goal} {
+            break
+        }
+        set swaps {}
+        foreach inst [setup_path_cells $pin] {
+            set master [next_faster $inst]
+            if {$master ne ""} {
+                lappend swaps [list $inst [[$inst getMaster] getName] $master]
+            }
+        }
+        if {[llength $swaps] == 0} {
+            break
+        }
+        set before [mend_state]
+        foreach swap $swaps {
+            lassign $swap inst old master
+            set_master $inst $master
+        }
+        set value [get_property $pin slack_max]
+        if {$value > $start + 0.05 && [mend_accepts $before [mend_state] $name]} {
+            foreach swap $swaps {
+                lassign $swap inst old master
+                dict set ::mend_swaps [$inst getName] $master
+            }
+            puts [format "%s: setup at %-48s %d cells one flavour faster: %8.2f -> %8.2f" $::eco_label $name \
+                      [llength $swaps] $start $value]
+            continue
+        }
+        foreach swap $swaps {
+            lassign $swap inst old master
+            set_master $inst $old
+        }
+        puts [format "%s: setup at %-48s %d cells together refused (%8.2f -> %8.2f), one at a time" $::eco_label $name \
+                  [llength $swaps] $start $value]
+        set candidates {}
+        foreach swap $swaps {
+            lassign $swap inst old master
+            lappend candidates [list $inst $master]
+        }
+        set figure "get_property \[sta::find_pin {$name}\] slack_max"
+        if {[$pin is_top_level_port]} {
+            set figure "get_property \[get_ports {$name}\] slack_max"
+        }
+        if {[mend_pick $name $candidates $figure $goal] eq ""} {
+            break
+        }
+    }
+    puts [format "%s: setup at %s %.2f ps" $::eco_label $name [get_property $pin slack_max]]
+}
+
+# Endpoints under the setup margin, worst first
+proc setup_misses {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::eco_mend_setup_margin] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    return $ends
+}
+
 proc mend_mode {mode} {
     dict for {name values} [slew_violators] {
         mend_slew $name [lindex $values 0]
     }
     foreach name [dict keys [dict get [mend_state] hold]] {
         mend_hold $name
+    }
+    if {$::eco_mend_setup} {
+        set ::clock_nets [clock_net_names]
+        foreach name [setup_misses] {
+            mend_setup $name
+        }
     }
     set state [mend_state]
     puts [format "%s: %s mended: setup WNS %.2f ps at SS, %d endpoints under the hold margin, %d pins over the slew limit" \
@@ -940,6 +1179,8 @@ proc mend_routed {} {
     puts $channel "set ::eco_label eco_mend"
     puts $channel [list set ::report_dir $::report_dir]
     puts $channel "source flow/eco_common.tcl"
+    puts $channel [list set ::eco_mend_setup $::eco_mend_setup]
+    puts $channel [list set ::eco_mend_clock_guard $::eco_mend_clock_guard]
     puts $channel "mend_choose"
     close $channel
     set ::env(MEND_ODB)   $::env(OUTPUT_ODB)
