@@ -75,3 +75,33 @@ the plain route's iteration 0 figures and overflow), and a routed repair
 that finds the pins without access point on the database it routes, in
 place of the committed list and the neighbour guard, so that it routes far
 fewer nets.
+
+5. Run 37, the release 1.1 layout
+---------------------------------
+
+Run 37 routed the release 1.1 RTL (netlist H) with the flow of commit
+aec665a at 8 threads, from run 35's global route, which run 38 rebuilt byte
+for byte from an empty build folder (``runs/run37.rst``). Its plain route
+took 5,245 s at 28.1 GB peak. Iterations 0 to 2 took 71 of the router's
+84 min, as in run 32.
+
+=========  =============  ==============
+Iteration  Violations     Router's time
+=========  =============  ==============
+0          25,806         20 min 47 s
+1          4,718          30 min 30 s
+2          4,040          19 min 54 s
+3          174            10 min 44 s
+4          10             2 min 7 s
+5          0              9 s
+=========  =============  ==============
+
+Its routed repair had 605 cells new, moved or resized and 5,584 nets to
+route again, 4,426 of them next to changed cells. The first attempt stopped
+in the router's iteration 2, after 3,504 s at 31.5 GB peak, on DRT-1231 at
+``u_build.u_trace_buffer.entry_source[127]_reg/SI``, a pin that the
+committed list ``flow/no_access.pins`` did not hold. The stage added the pin
+and routed again from the start, as it is written to do. The stop cost the
+run about an hour. This is the weakness that section 4 names: a list kept
+from earlier layouts does not cover a new one, and the neighbour guard did
+not prevent the stop either.
