@@ -199,11 +199,33 @@ Each corner's model is written in an OpenSTA session of its own, because with
 several corners loaded the fast model would take the slow corner's
 clock-to-output and hide hold misses at the chip level. The models are
 written with the constraints of the grade that the flow closes at (1.0 GHz);
-their arcs do not depend on the period. Release 1.1's models are not built
-yet. In release 1.0's signed-off ``otc_eco`` views (run 31, ``make
-eco-views``) the clock-to-output arc from ``core_clk`` to ``fetch_rsp_valid``
-(rising) is 814.2, 609.1 and 497.8 ps at SS, TT and FF, and the one from
-``axi_clk`` to ``s_axi_rvalid`` 665.0, 467.3 and 356.4 ps.
+their arcs do not depend on the period. The following table gives arcs of
+release 1.1's models as the Liberty read-back reports them (run 37's views,
+``readback/liberty.log``), beside release 1.0's signed-off ``otc_eco`` views
+(run 31, ``make eco-views``) where that run gave them. Times are in ps, for
+a rising clock and a rising pin, at SS, TT and FF. An input's setup and hold
+arcs count from the clock at the block pin, so that a negative setup figure
+leaves that much more of the cycle to the logic outside.
+
+======================================  =====================  =====================
+Arc                                     Release 1.1 (run 37)   Release 1.0 (run 31)
+======================================  =====================  =====================
+``core_clk`` to ``fetch_rsp_valid``     703.3, 547.5, 466.6    814.2, 609.1, 497.8
+``axi_clk`` to ``s_axi_rvalid``         526.9, 369.0, 280.4    665.0, 467.3, 356.4
+``retire_valid`` setup, ``core_clk``    -25.9, -50.1, -59.3    not given
+``retire_valid`` hold, ``core_clk``     164.3, 160.1, 158.1    not given
+``fetch_req_valid`` setup               75.7, 30.6, 4.7        not given
+``fetch_req_valid`` hold                179.3, 170.3, 169.3    not given
+``s_axi_awvalid`` setup, ``axi_clk``    -46.7, -48.9, -49.8    not given
+``s_axi_awvalid`` hold, ``axi_clk``     216.1, 158.3, 127.8    not given
+======================================  =====================  =====================
+
+The clock-to-output arcs are 31 to 138 ps shorter than release 1.0's. They
+include the clock insertion delay inside the block, which the release 1.1
+tree shortened (``runs/clock_tree_1ghz.rst``).
+The port budgets of section 4 still hold at either grade: the block is
+signed off against them, and the models only give the figures that a chip
+timing run takes in their place.
 
 The timing models describe the functional mode only, so scan shift must be
 timed from the netlist, parasitics and shift constraints. Inputs that reach no

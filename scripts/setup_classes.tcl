@@ -54,8 +54,11 @@ set ::clock_tree_built $tree
 # at 1, so the shift constraints leave scan enable free here, as in the
 # flow's repairs, and the registers behind the gates stay timed
 set ::scan_enable_free 1
-read_sdc $::env(SDC)
 
+# The parasitics come before the constraints, as in sign-off, since the
+# port budgets' reference register is chosen on the timed tree: read the
+# other way round, run 37's final database timed the fetch response
+# outputs at -18.2 ps at 1.0 ns, against +6.5 ps with the extraction first
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "parasitics from $spef"
@@ -65,6 +68,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "ESTIMATED parasitics from placement"
 }
+read_sdc $::env(SDC)
 
 # Port groups as the constraints name them
 source constraints/otc_ports.sdc
