@@ -317,11 +317,13 @@ CLOSE_ODB := $(CLOSE_DIR)/$(DESIGN).odb
 close: $(CLOSE_ODB)
 
 $(CLOSE_DIR)/close.stamp: $(RECOVER_ODB) FORCE
-	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/close.tcl flow/eco_common.tcl flow/parasitics.tcl -- $(CLOSE_KEYS)
+	@scripts/stamp.sh $@ $(RECOVER_ODB) $(SDC_FILES) $(RCX_RULES) flow/extract.tcl flow/close.tcl flow/eco_common.tcl flow/parasitics.tcl -- $(CLOSE_KEYS)
 
 $(CLOSE_ODB): $(CLOSE_DIR)/close.stamp
 	mkdir -p $(@D)
-	INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
+	INPUT_ODB=$(RECOVER_ODB) OUTPUT_SPEF=$(@D)/routed.spef \
+	  $(TIME) $(@D)/extract.time $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	INPUT_ODB=$(RECOVER_ODB) ROUTED_SPEF=$(@D)/routed.spef OUTPUT_ODB=$@ REPORT_DIR=$(@D) \
 	  $(TIME) $(@D)/close.time $(OPENROAD) -log $(@D)/close.log flow/close.tcl
 
 # ==================================================================

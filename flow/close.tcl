@@ -8,8 +8,8 @@
 # -8.0 ps on the extraction of the routed database. Nothing after the
 # global route repaired setup.
 #
-# This stage extracts the recovered database as the final stage does,
-# then:
+# This stage times the recovered database on its extraction, made in a
+# session of its own as the final stage makes it, then:
 #  1. mends by Vt flavour alone, which moves no cell and no wire, since
 #     the three flavours of a cell share one layout: slew (faster
 #     drivers), hold at FF (slower cells on the short paths) and setup
@@ -33,9 +33,36 @@ set ::eco_mend_clock_guard 1
 # 1. Mend by flavour
 # ==================================================================
 
-set ::env(MEND_ODB)   $::env(INPUT_ODB)
-set ::env(MEND_SWAPS) $::report_dir/close.swaps
-mend_choose
+# The extraction comes from a session of its own (flow/extract.tcl),
+# since extract_parasitics drops the router's patches from the database
+# in memory, and this session writes the database: run 37's first
+# closing stage extracted here, and its final database reached sign-off
+# without a patch (22,116 M2 minimum-area markers). The constraints come
+# after the parasitics, since the port budgets' reference register is
+# chosen on the timed tree.
+define_corners slow fast
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(INPUT_ODB)
+read_spef -corner slow $::env(ROUTED_SPEF)
+read_spef -corner fast $::env(ROUTED_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set ::mend_swaps {}
+report_corners "routed func"
+mend_mode func
+read_shift_sdc
+report_corners "routed shift"
+mend_mode shift
+report_corners "mended shift"
+read_sdc $::env(FUNC_SDC)
+report_corners "mended func"
+puts "close: [dict size $::mend_swaps] cells to another flavour"
 
 # ==================================================================
 # 2. Delay buffers where hold still misses
