@@ -40,10 +40,30 @@ does, and then:
 
 What it cannot mend is reported and left to sign-off.
 
+Run 37
+------
+
+On run 37's recovered database (1.0 GHz, ``runs/run37.rst``) the stage
+found one endpoint under the setup margin at SS,
+``u_build.u_assembler.start_length[1]_reg/D`` at -4.69 ps. The 22 cells of
+its worst path went one flavour faster, which took it to +56.83 ps and setup
+WNS to +6.7 ps; hold at FF stayed at +4.1 ps, and no endpoint was left under
+the hold margin, so part 2 did nothing.
+
+The first version of the stage (commit 37b534f) extracted the database in
+its own session and then wrote that database. ``extract_parasitics`` drops
+the router's patches from the database in memory, so the final database
+reached sign-off without a patch: 22,116 M2 minimum-area markers in the
+routing check and 23,943 V1 enclosure markers in the DRC deck, at both
+grades. Run 19 had met the same trap in the SLVT recovery. Since commit
+e50dfb6 the extraction comes from a session of its own
+(``flow/extract.tcl``), and the stage reads its SPEF; the mend gave the same
+22 changes.
+
 Trials on run 32's recovered database
 -------------------------------------
 
-These trials ran ``flow/close.tcl`` by hand on
+These trials ran the first version of ``flow/close.tcl`` by hand on
 ``build/otc/recover/otc.odb`` of run 32 (release 1.0's flow and tree, the
 folded RTL), with main's constraints at the grade given, 2 threads, and
 output to a scratch folder. Slack is read on the stage's own extraction.
