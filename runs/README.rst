@@ -61,6 +61,10 @@ Run  Netlist          Outline (um)     Stage      WNS (ps)  TNS (ps)   Hold (ps)
 35   H, 54,760 cells  308.34 x 154.17  placement  -22.3     -41.8      +14.3                     not read      `index_select.rst`_
 35   H, 54,760 cells  308.34 x 154.17  CTS        +10.1     0.0        +2.2                      26,491 (58%)  `index_select.rst`_
 35   H, 54,760 cells  308.34 x 154.17  global rt  -7.6      -12.7      +0.1       0              27,224 (60%)  `index_select.rst`_
+38   H, 54,760 cells  308.34 x 154.17  global rt  -7.6      -12.7      +0.1       0              27,224 (60%)  `run37.rst`_
+37   H, 54,760 cells  308.34 x 154.17  routed     +1.1      0.0        -36.3                0    not read      `run37.rst`_
+37   H, 54,760 cells  308.34 x 154.17  final      +6.7      0.0        +4.1       0         0    27,269 (60%)  `run37.rst`_
+37   H, 54,742 cells  308.34 x 154.17  signoff    +6.5      0.0        +7.5       0         0    not read      `run37.rst`_
 ===  ===============  ===============  =========  ========  =========  =========  ========  ===  ============  ========================
 
 Netlist A is the first synthesis of the complete RTL. Netlist B is a later
@@ -195,9 +199,22 @@ through the global route. Its global route ended at -7.6 ps at SS (TNS
 -12.7 ps) and +0.1 ps of hold at FF, with every ``core_clk`` port register
 within 33.7 ps of the mean and 19 register clock pins over the stage's
 70 ps slew target (worst 192.0 ps), which the clock leaves stage after the
-detailed route is for. It was not routed in detail in this session.
+detailed route is for. It was not routed in detail in that session.
+
+Run 38 is ``make grt`` of commit aec665a from an empty build folder, whose
+databases up to the global route have the same MD5 sums as run 35's. Run 37
+is the release 1.1 layout: run 35's global route taken on through the
+detailed route, the routed repair, the recovery, the closing stage, fill,
+views and both grades' sign-off runs (``run37.rst``). Its rows are at
+1.0 ns: the routed row gives the routed repair stage's reading of the routed
+database before its repairs (hold at FF), the final row the final stage's
+figures, and the signoff row sign-off's at 1.0 GHz (setup at SS, hold at
+FF), with SIGNOFF PASS at both grades. Its signoff row's cell count is
+sign-off's count of the synthesis netlist, and the other rows' the
+synthesis log's.
 
 .. _run26.rst: run26.rst
+.. _run37.rst: run37.rst
 .. _baseline_1ghz.rst: baseline_1ghz.rst
 .. _run32.rst: run32.rst
 .. _index_select.rst: index_select.rst
