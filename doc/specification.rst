@@ -394,10 +394,13 @@ The update follows these rules:
    issue keeps its count and issues at a later update.
 
 A lookup waits for the index (section 7.3) and returns hit and way one cycle
-after it is accepted. A lookup is pending from the cycle after its issue up to
-and including the cycle in which hit and way return. A miss gives a one-cycle
-arm with the target and the way chosen by the index, provided building is
-still enabled and the builder can still take an arm. A hit gives nothing, so a
+after it is accepted. The index accepts a lookup at the earliest in the cycle
+after its issue, so with no fetch lookup or index write a lookup is pending for
+two cycles, and another hot target can issue from the third cycle after the
+issue. A lookup is pending from the cycle after its issue up to and including
+the cycle in which hit and way return. A miss gives a one-cycle arm with the
+target and the way chosen by the index, provided building is still enabled and
+the builder can still take an arm. A hit gives nothing, so a
 loop that already has a trace is not rebuilt. A target that is already armed
 issues lookups like any other, and each miss arms it again (section 6.1).
 EV_LOOKUPS counts lookups issued and EV_ARMED counts arms given, these
